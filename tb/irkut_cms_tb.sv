@@ -8,11 +8,14 @@ module irkut_cms_tb;
   localparam int MAX_READS = 1024;
   localparam int VECTOR_LINES = 32768;
   localparam int BLOCK_CYCLES = 2048;
+  localparam int COUPLE_CYCLES = BLOCK_CYCLES / 8;
   localparam int RESET_ENTRY_CYCLES = 5;
   localparam int RESET_EXIT_CYCLES = 5;
   localparam int LOAD_WAIT_LIMIT = 2;
   localparam int PHASE_RESUME_CYCLES = RESET_EXIT_CYCLES + 5;
   localparam int ERROR_LIMIT = 30;
+  localparam int MAX_DOUBTFUL = 4;
+  localparam int SWEEP_RESETS = 12;
 
   localparam int ORDER_INTERLEAVED = 0;
   localparam int ORDER_BANK_MAJOR = 1;
@@ -260,6 +263,16 @@ module irkut_cms_tb;
   bit src_known [64];
   longint src_load_edge [64];
 
+  // the word that stood before the newest load, for loads that a core reset may have lost
+  logic [255:0] earlier_pred [7][256];
+  bit earlier_pred_known [7][256];
+  longint earlier_pred_edge [7][256];
+  bit pred_doubtful [7][256];
+  logic [255:0] earlier_src [64];
+  bit earlier_src_known [64];
+  longint earlier_src_edge [64];
+  bit src_doubtful [64];
+
   // blocks
 
   int block_count;
@@ -275,6 +288,9 @@ module irkut_cms_tb;
   result_t block_seen [MAX_BLOCKS];
   logic [255:0] snap_pred [MAX_BLOCKS][7][64];
   logic [255:0] snap_src [MAX_BLOCKS][16];
+  int block_doubtful_count [MAX_BLOCKS];
+  int block_doubtful_place [MAX_BLOCKS][MAX_DOUBTFUL];
+  logic [255:0] block_doubtful_word [MAX_BLOCKS][MAX_DOUBTFUL][2];
   int expect_queue[$];
   int slot_outstanding [4];
   int slot_latest_block [4];
@@ -486,6 +502,21 @@ module irkut_cms_tb;
     return $sformatf("index %0d cost %0d", r.index, r.cost);
   endfunction
 
+  // bit i of choice picks the earlier word for the block's i-th doubtful word
+  task automatic choose_words(int id, int choice);
+    int place;
+    if (block_doubtful_count[id] == 0)
+      return;
+    for (int i = 0; i < block_doubtful_count[id]; i++) begin
+      place = block_doubtful_place[id][i];
+      if (place < 448)
+        snap_pred[id][place / 64][place % 64] = block_doubtful_word[id][i][(choice >> i) & 1];
+      else
+        snap_src[id][place - 448] = block_doubtful_word[id][i][(choice >> i) & 1];
+    end
+    satd_cache_block = -1;
+  endtask
+
   task automatic check_block(int id, result_t seen, longint e);
     config_t c;
     result_t expected;
@@ -493,6 +524,7 @@ module irkut_cms_tb;
     int lo;
     int hi;
     int matched;
+    int combo;
 
     if (block_has_expect[id] && seen != block_expect[id])
       report_error($sformatf("block %0d (slot %0d): vector file expects %s, seen %s",
@@ -513,28 +545,36 @@ module irkut_cms_tb;
     if (lo > hi)
       lo = hi;
 
-    c = state_at(lo);
     matched = -1;
     first_expected = '0;
-    for (int k = lo; k <= hi; k++) begin
-      if (k > lo)
-        c = apply_event(c, events[k - 1]);
-      if (c.rate_known != '1) begin
-        if (block_has_expect[id]) begin
-          $display("note: block %0d scored with rate entries the vectors never wrote, own model not used", id);
+    for (combo = 0; combo < (1 << block_doubtful_count[id]) && matched < 0; combo++) begin
+      choose_words(id, combo);
+      c = state_at(lo);
+      for (int k = lo; k <= hi; k++) begin
+        if (k > lo)
+          c = apply_event(c, events[k - 1]);
+        if (c.rate_known != '1) begin
+          if (block_has_expect[id]) begin
+            $display("note: block %0d scored with rate entries the vectors never wrote, own model not used", id);
+            return;
+          end
+          report_error($sformatf("block %0d scored before every rate entry was written", id));
           return;
         end
-        report_error($sformatf("block %0d scored before every rate entry was written", id));
-        return;
-      end
-      expected = model_result(id, c, 0);
-      if (k == lo)
-        first_expected = expected;
-      if (expected == seen) begin
-        matched = k;
-        break;
+        expected = model_result(id, c, 0);
+        if (k == lo && combo == 0)
+          first_expected = expected;
+        if (expected == seen) begin
+          matched = k;
+          break;
+        end
       end
     end
+    if (block_doubtful_count[id] != 0)
+      $display("note: block %0d had %0d words in flight at a core reset, result matches %s",
+               id, block_doubtful_count[id], matched < 0 ? "no choice" : $sformatf("choice %0d", combo - 1));
+    if (matched < 0)
+      choose_words(id, 0);
 
     block_seen[id] = seen;
     if (block_has_expect[id]) begin
@@ -575,8 +615,12 @@ module irkut_cms_tb;
     addr = 64 * slot + 16 * int'(pred_cand) + int'(pred_word[3:0]);
     last_pred_fire_edge = e;
     if (pred_bank != 3'd7) begin
+      earlier_pred[pred_bank][addr] = shadow_pred[pred_bank][addr];
+      earlier_pred_known[pred_bank][addr] = pred_known[pred_bank][addr] && !pred_doubtful[pred_bank][addr];
+      earlier_pred_edge[pred_bank][addr] = pred_load_edge[pred_bank][addr];
       shadow_pred[pred_bank][addr] = pred_data;
       pred_known[pred_bank][addr] = 1;
+      pred_doubtful[pred_bank][addr] = 0;
       pred_load_edge[pred_bank][addr] = e;
     end
     if (slot_outstanding[slot] != 0)
@@ -589,12 +633,29 @@ module irkut_cms_tb;
     slot = int'(src_word[5:4]);
     addr = int'(src_word);
     last_src_fire_edge = e;
+    earlier_src[addr] = shadow_src[addr];
+    earlier_src_known[addr] = src_known[addr] && !src_doubtful[addr];
+    earlier_src_edge[addr] = src_load_edge[addr];
     shadow_src[addr] = src_data;
     src_known[addr] = 1;
+    src_doubtful[addr] = 0;
     src_load_edge[addr] = e;
     if (slot_outstanding[slot] != 0)
       src_holds.push_back(slot_latest_block[slot]);
   endtask
+
+  // places 0 to 447 are bank words (64 x bank + word of the slot), 448 to 463 source groups
+  function automatic bit add_doubtful_word(int id, int place, logic [255:0] newest, logic [255:0] earlier);
+    int i;
+    i = block_doubtful_count[id];
+    if (i == MAX_DOUBTFUL)
+      return 0;
+    block_doubtful_place[id][i] = place;
+    block_doubtful_word[id][i][0] = newest;
+    block_doubtful_word[id][i][1] = earlier;
+    block_doubtful_count[id] = i + 1;
+    return 1;
+  endfunction
 
   task automatic accept_command(longint e);
     int id;
@@ -615,13 +676,19 @@ module irkut_cms_tb;
     block_count++;
     slot = int'(item.cmd[1:0]);
     known = 1;
+    block_doubtful_count[id] = 0;
     for (int n = 0; n < 448; n++) begin
       snap_pred[id][n / 64][n % 64] = shadow_pred[n / 64][64 * slot + n % 64];
       known &= pred_known[n / 64][64 * slot + n % 64];
+      if (pred_doubtful[n / 64][64 * slot + n % 64])
+        known &= add_doubtful_word(id, n, shadow_pred[n / 64][64 * slot + n % 64],
+                                 earlier_pred[n / 64][64 * slot + n % 64]);
     end
     for (int g = 0; g < 16; g++) begin
       snap_src[id][g] = shadow_src[16 * slot + g];
       known &= src_known[16 * slot + g];
+      if (src_doubtful[16 * slot + g])
+        known &= add_doubtful_word(id, 448 + g, shadow_src[16 * slot + g], earlier_src[16 * slot + g]);
     end
     block_cmd[id] = item.cmd;
     block_slot[id] = slot;
@@ -1268,13 +1335,19 @@ module irkut_cms_tb;
       slot_outstanding[block_slot[expect_queue[i]]]--;
     end
     expect_queue.delete();
+
+    // a word that may be lost leaves itself or the word before it, when that one was sure
     for (int bank = 0; bank < 7; bank++)
       for (int a = 0; a < 256; a++)
-        if (pred_load_edge[bank][a] > core_reset_safe_edge)
-          pred_known[bank][a] = 0;
+        if (pred_load_edge[bank][a] > core_reset_safe_edge) begin
+          pred_doubtful[bank][a] = earlier_pred_known[bank][a] && earlier_pred_edge[bank][a] <= core_reset_safe_edge;
+          pred_known[bank][a] = pred_doubtful[bank][a];
+        end
     for (int a = 0; a < 64; a++)
-      if (src_load_edge[a] > core_reset_safe_edge)
-        src_known[a] = 0;
+      if (src_load_edge[a] > core_reset_safe_edge) begin
+        src_doubtful[a] = earlier_src_known[a] && earlier_src_edge[a] <= core_reset_safe_edge;
+        src_known[a] = src_doubtful[a];
+      end
   endtask
 
   task automatic axi_reset_assert();
@@ -1553,6 +1626,40 @@ module irkut_cms_tb;
     write_control(8, 1);
     stream_blocks(2, 1, ORDER_INTERLEAVED, STYLE_NATURAL);
     wait_results();
+
+    // the reset lands while source words stream in, and slot 3 is scored without a reload
+    step_name = "source in flight";
+    for (int g = 0; g < 4; g++)
+      push_src(3, 4 * g + rng.below(4), rng.source_word());
+    core_reset_assert();
+    wait_cycles(RESET_ENTRY_CYCLES + 3);
+    core_reset_release();
+    write_control(8, 1);
+    axi_write(ADDR_LAMBDA, 32'(20 + rng.below(200)));
+    wait_loads_taken();
+    push_command(rng.command(3));
+    wait_results();
+
+    // a reset on each cycle around the start of a block's second couple, with a write waiting
+    step_name = "reset sweep";
+    for (int offset = 0; offset < SWEEP_RESETS; offset++) begin
+      // the core reset acts only on axi_clk edges, so every other command comes a cycle later
+      while (!aclk_phase)
+        step();
+      wait_cycles(offset % 2);
+      push_command(rng.command(offset % 3));
+      wait_commands_taken();
+      write_id = axi_write_async(ADDR_LAMBDA, 32'(20 + rng.below(500)), 4'hF);
+      while (edge_count < last_cmd_fire_edge + COUPLE_CYCLES - SWEEP_RESETS / 2 + offset - offset % 2)
+        step();
+      core_reset_assert();
+      wait_cycles(RESET_ENTRY_CYCLES + 3);
+      core_reset_release();
+      push_command(rng.command((offset + 1) % 3));
+      wait_write(write_id);
+      wait_results();
+    end
+
     read_back_registers();
     finish_test();
   endtask
@@ -2213,13 +2320,21 @@ module irkut_cms_tb;
       for (int a = 0; a < 256; a++) begin
         pred_known[bank][a] = 0;
         pred_load_edge[bank][a] = 0;
+        pred_doubtful[bank][a] = 0;
+        earlier_pred_known[bank][a] = 0;
+        earlier_pred_edge[bank][a] = 0;
       end
     for (int a = 0; a < 64; a++) begin
       src_known[a] = 0;
       src_load_edge[a] = 0;
+      src_doubtful[a] = 0;
+      earlier_src_known[a] = 0;
+      earlier_src_edge[a] = 0;
     end
-    for (int id = 0; id < MAX_BLOCKS; id++)
+    for (int id = 0; id < MAX_BLOCKS; id++) begin
       block_state[id] = 0;
+      block_doubtful_count[id] = 0;
+    end
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
