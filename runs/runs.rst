@@ -7,7 +7,8 @@ unless the row says sign-off. Overflow counts global-route edges over the
 20% reserve (none went over the physical tracks). DRC is the router's count.
 Area is the standard-cell area in um2 without fill. Runs 1 to 7 were made
 while the flow was written, from the working tree near the commits named.
-Run 8 and later are builds of the commit named, by ``make layout``.
+Run 8 and later are builds of the commit named, by ``make layout``, and
+runs 10 and later by ``make signoff`` in a fresh clone.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -117,9 +118,30 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,929
      - `Hold ECO and Vt recovery`_
+   * - 10
+     - 60d9e49
+     - GDS, ECO, recovery and sign-off, by ``make signoff`` in a clean clone
+     - +20.1 (sign-off +23.9)
+     - 0
+     - +9.2 (sign-off +8.5)
+     - 3
+     - 0
+     - 9,929
+     - `Clean rebuild`_
+   * - 11
+     - a786246
+     - as run 10, with the bench's two new reset tests
+     - +20.1 (sign-off +23.9)
+     - 0
+     - +9.2 (sign-off +8.5)
+     - 3
+     - 0
+     - 9,929
+     - `Clean rebuild`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
 .. _Routing to sign-off timing: 03_routing.rst
 .. _First full sign-off: 04_first_signoff.rst
 .. _Hold ECO and Vt recovery: 05_eco_recovery.rst
+.. _Clean rebuild: 06_clean_rebuild.rst
