@@ -365,7 +365,10 @@ follows ``clk`` at 100 MHz.
 The clock tree is built and balanced by the tree builder from the ``clk``
 pin, gated branches included, with LVT buffers (BUFx12, BUFx16f and
 BUFx24), leaf clusters of 96 registers, a 70 ps slew target and skew bounded
-at 50 ps. Clock gates with more than 32 registers are upsized to ICGx4.
+at 50 ps. Clock gates with more than 8 registers are upsized to ICGx4
+before the tree is built. An ICGx1 in front of 9 to 32 registers got a
+buffer below it, which put about 35 ps more insertion on the deepest
+branches and left 1 ps of margin under the insertion limit at SS.
 Clock wires are estimated on M5 and above. The SRAM clock pins are taken off
 the net before the tree is built, and each SRAM is then driven by its own
 copy of the nearest leaf buffer of the ungated tree, so that the macros are
