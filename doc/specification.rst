@@ -591,8 +591,8 @@ that follows routing. That ECO times the shift mode in a session of its own
 and puts delay cells in front of the hold endpoints that the functional
 repair left short, then reroutes only the touched nets. Recovery swaps cells
 in slack bands from 300 ps down to 50 ps, and keeps the setup slack at SS at
-20 ps or more and the hold slack at FF where it was. On run 9 it took the
-RVT share from 90.6% to 97.0% and the SLVT share from 1.7% to 0.24%, and
+20 ps or more and the hold slack at FF where it was. On run 12 it took the
+RVT share from 90.7% to 97.1% and the SLVT share from 1.7% to 0.24%, and
 cut the standard cells' leakage at TT by a third.
 
 Sizes

@@ -138,6 +138,16 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,929
      - `Clean rebuild`_
+   * - 12
+     - 86f906f
+     - as run 10, with clock gates of more than 8 registers upsized
+     - +20.0 (sign-off +22.7)
+     - 0
+     - +7.5 (sign-off +7.7)
+     - 7
+     - 0
+     - 9,967
+     - `Clock gate upsizing`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -145,3 +155,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _First full sign-off: 04_first_signoff.rst
 .. _Hold ECO and Vt recovery: 05_eco_recovery.rst
 .. _Clean rebuild: 06_clean_rebuild.rst
+.. _Clock gate upsizing: 07_clock_gates.rst
