@@ -87,3 +87,9 @@ detailed routing, DRC and LVS found no fault. The shift round of the ECO left 6
 port inputs up to 1.2 ps under its own 20 ps margin, which sign-off does not
 see as a miss. The price is 0.8 ps of hold margin at FF. The worst hold ends are an SRAM chip enable in the functional
 mode and a scan input in shift mode.
+
+A second whole sign-off run on the same layout, with ``--record``, wrote run
+12's figures into ``runs/signoff.csv``. It passed again with the record
+check not applicable, since that run writes the record::
+
+    SIGNOFF PASS irkut_cms: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
