@@ -102,3 +102,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 2048
+
+# outline fixed at RTL freeze: 278.37 x 232.20 um of die
+[[goal]]
+figure = "die_area_um2"
+min = 64630
+max = 64645
