@@ -659,7 +659,13 @@ pipes is 18,836. One pipe would remove about 9,000 cells and miss the
 pairs, with its own select and operand registers, and would add about
 12,000 cells, to about 58,000. Two pipes are nearer 52,000 before layout,
 and the placed design, with scan flops, taps and repair buffers, holds
-51,769 cells. ``NUM_PIPES`` is 2.
+51,769 cells. ``NUM_PIPES`` is 2, and the frozen RTL synthesizes to 46,093
+cells.
+
+The planned size stays about 52,000 cells. The sign-off limits carry a
+``cells`` entry of 104,000, twice the planned size, which is the ceiling of
+the size check and not a plan, because synthesis settings alone move the
+count by about half.
 
 Timing budget
 -------------
