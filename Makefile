@@ -29,6 +29,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include scripts/scan_shift.mk
 -include scripts/handoff.mk
+-include scripts/picture.mk
 
 # The layout's include names its own results; these are the places it is expected to leave them.
 PLACED_DEF ?= $(or $(FLOW_RESULTS),build/flow)/3_place.def
