@@ -52,6 +52,12 @@ $(EQUIVALENCE_DIR)/inputs.sha: STAMP_INPUTS = $(EQUIVALENCE_NETLIST) $(SYNTH_NET
 $(EQUIVALENCE_DIR)/inputs.sha: place $(SYNTH_NETLIST)
 equivalence: $(EQUIVALENCE_DIR)/pass
 
+# equivalence of the handed-off netlist, after the hold ECO and the Vt recovery
+FINAL_NETLIST ?= $(or $(FLOW_RESULTS),build/flow)/6_final.v
+.PHONY: equivalence-final
+equivalence-final: $(FINAL_NETLIST)
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST) EQUIVALENCE_DIR=build/equivalence_final
+
 # reference model
 model-test:
 	python3 -m pytest -q tests
@@ -79,6 +85,9 @@ x-reset:
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout
+	$(MAKE) flow-check-final
+	$(MAKE) hold-report
+	$(MAKE) equivalence-final
 	$(MAKE) clock-check
 	$(MAKE) scan-shift
 	$(MAKE) x-reset

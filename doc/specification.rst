@@ -433,18 +433,39 @@ Every register is on one of eight balanced chains of ``SDFH*`` scan flops.
 Their QN output inverts the chain at each such stage, and the chain
 definitions record it. The flops are swapped for scan flops after the
 floorplan, and the chains are stitched by location after the first global
-placement. A chain never ends on the first stage of a synchronizer, whose
-value follows an asynchronous input. The SRAM macros are not scanned.
+placement, so that the placement sees them. Once the clock tree is built
+they are stitched again, leaf by leaf, before any hold repair. A chain never
+ends on the first stage of a synchronizer, whose value follows an
+asynchronous input. The SRAM macros are not scanned.
 
 Shift runs at 100 MHz from ``clk`` with ``scan_en`` high, which opens every
 clock gate, so the AXI registers shift on every ``clk`` edge. The ``shift``
 mode's constraints hold ``scan_en`` at 1 by case analysis and the ``func``
 mode's hold it at 0. The design has 15,487 flops, so a chain holds 1,935
-or 1,936 of them and one load takes about 19.4 us. The chains are cut in
-eight slices from west to east, and each runs up the west half of its slice
-and down the east half. The chain definitions are written by the placement
-stage and handed off with the views. ``scan_en`` is buffered as a tree,
-whose slew is repaired with its case analysis lifted.
+or 1,936 of them and one load takes about 19.4 us.
+
+A scan link is a wire from one flop's QN to the next flop's SI, so its hold
+slack is the clock-to-output less the hold time and the amount by which the
+capturing flop is clocked later. Within one leaf of the clock tree that
+amount is a few ps, and between two leaves it reaches the skew. The final
+order therefore groups the flops by their clock leaf, the leaf buffer or
+the clock gate of a gated branch that drives the clock pin. The leaves are
+taken west to east by their centre and cut into eight chains of equal
+length, so that a leaf is split between two chains only at a cut. Within a
+chain the leaves follow in falling clock arrival, so that a link between
+two leaves runs from the later clock to the earlier one. Among leaves
+within 2 ps of the latest one left, the nearest comes next, which keeps the
+links between leaves short. The leaf nearest the chain's ``scan_in`` pin
+opens the chain, and the earlier-clocked leaf nearest its ``scan_out`` pin
+closes it, so that the port paths stay short. Within a leaf each flop is
+followed by the nearest one not yet taken. A chain also never ends on a
+flop whose output drives more than four loads or an output port, since the
+wire to ``scan_out`` would slow its functional paths.
+
+The clock tree stage restitches the chains in this order before any hold
+repair and writes the final chain definitions, which are handed off with
+the views. ``scan_en`` is buffered as a tree, whose slew is repaired with
+its case analysis lifted.
 
 Floorplan
 ---------

@@ -160,6 +160,20 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
+# The chains were stitched by location before the tree existed, and a link
+# whose two flops hang on different leaves then needs hold delay wherever
+# the capture leaf is clocked later. They are stitched again leaf by leaf,
+# crossing from a later leaf to an earlier one, before any hold repair.
+source $::env(FLOW_DIR)/scan_flops.tcl
+write_scan_flops $::env(RESULTS)/scan_flops_cts.txt 1
+exec $::env(PYTHON) $::env(FLOW_DIR)/scan_chains.py --by-leaf --chains $::env(SCAN_CHAINS) \
+  --flops $::env(RESULTS)/scan_flops_cts.txt --ports $::env(RESULTS)/scan_ports.txt \
+  --out $::env(RESULTS)/scan_chains_final.txt >@ stdout
+set ::env(SCAN_STITCHED) $::env(RESULTS)/scan_chains.txt
+set ::env(SCAN_ORDER) $::env(RESULTS)/scan_chains_final.txt
+source $::env(FLOW_DIR)/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Repair leaves the scan_en tree alone while case analysis holds it, and
 # sizing its loads can break its slew limits, so it is repaired with the
 # case lifted ahead of the timing repair.

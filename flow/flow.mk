@@ -85,7 +85,7 @@ FLOW_PICTURE = QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE=$@ $(OPENROAD) -
 STAGE_TIMING = CORNERS=$* FUNC_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) REPORT=$@ STAGE=$(FLOW_DIR)/timing_report.tcl \
 	$(PNR) $(FLOW_DIR)/run.tcl > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
 
-.PHONY: floorplan place flow-check flow-pictures cts route eco recover gds layout clock-check
+.PHONY: floorplan place flow-check flow-check-final hold-report flow-pictures cts route eco recover gds layout clock-check
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.png
@@ -116,7 +116,7 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOORPLAN_
 	cat $(FLOW_RESULTS)/2_floorplan.vt_mix
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) \
-		$(addprefix $(FLOW_DIR)/,run.tcl place.tcl libraries.tcl scan_chains.py scan_stitch.tcl)
+		$(addprefix $(FLOW_DIR)/,run.tcl place.tcl libraries.tcl scan_flops.tcl scan_chains.py scan_stitch.tcl)
 	FUNC_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) PYTHON=$(PYTHON) \
 		STAGE=$(FLOW_DIR)/place.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/3_place.log 2>&1 \
 		|| { tail -30 $(FLOW_RESULTS)/3_place.log; exit 1; }
@@ -125,8 +125,8 @@ $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) \
 	cat $(FLOW_RESULTS)/3_place.vt_mix
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FUNC_SDC) $(CTS_HOOK) \
-		$(addprefix $(FLOW_DIR)/,run.tcl cts.tcl libraries.tcl)
-	CORNERS="$(REPAIR_CORNERS)" FUNC_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) \
+		$(addprefix $(FLOW_DIR)/,run.tcl cts.tcl libraries.tcl scan_flops.tcl scan_chains.py scan_restitch.tcl)
+	CORNERS="$(REPAIR_CORNERS)" FUNC_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) PYTHON=$(PYTHON) \
 		STAGE=$(FLOW_DIR)/cts.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/4_cts.log 2>&1 \
 		|| { tail -30 $(FLOW_RESULTS)/4_cts.log; exit 1; }
 	$(PYTHON) scripts/vt_mix.py --def $(FLOW_RESULTS)/4_cts.def --stage cts > $(FLOW_RESULTS)/4_cts.vt_mix \
@@ -220,21 +220,34 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 
 $(FLOW_RESULTS)/3_place.def $(PLACED_NETLIST) $(FLOW_RESULTS)/scan_chains.txt: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/4_cts.def: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/4_cts.v $(FLOW_RESULTS)/scan_chains_final.txt: $(FLOW_RESULTS)/4_cts.odb
 
 $(FLOW_RESULTS)/5_route.def: $(FLOW_RESULTS)/5_route.odb
 
 $(FLOW_RESULTS)/%.png: $(FLOW_RESULTS)/%.def $(FLOW_DIR)/picture.tcl
 	$(FLOW_PICTURE) > $(FLOW_RESULTS)/$*_picture.log 2>&1 || { tail -20 $(FLOW_RESULTS)/$*_picture.log; exit 1; }
 
-# the small picture of the routed block that the README shows
-.PHONY: readme-picture
-readme-picture: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
-	mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.7 PICTURE_DEF=$< PICTURE=doc/images/layout.png \
-		$(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl > $(FLOW_RESULTS)/readme_picture.log 2>&1 \
-		|| { tail -20 $(FLOW_RESULTS)/readme_picture.log; exit 1; }
+# the small picture of the routed block that a run record shows
+.PHONY: route-picture
+route-picture: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_RESOLUTION=0.7 PICTURE_DEF=$< PICTURE=$(FLOW_RESULTS)/6_final_small.png \
+		$(OPENROAD) -exit -no_splash $(FLOW_DIR)/picture.tcl > $(FLOW_RESULTS)/route_picture.log 2>&1 \
+		|| { tail -20 $(FLOW_RESULTS)/route_picture.log; exit 1; }
 
 flow-check: $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(PLACED_DEF) \
 		--chains $(FLOW_RESULTS)/scan_chains.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef
+
+# the same checks on the final layout, with the chains in their final order
+.PHONY: flow-check-final
+flow-check-final: $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains_final.txt
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FINAL_DEF) \
+		--chains $(FLOW_RESULTS)/scan_chains_final.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef
+
+# hold and delay cells by the kind of path they pad
+.PHONY: hold-report
+hold-report: $(FINAL_ODB)
+	DESIGN=$(FINAL_ODB) REPORT=$(FLOW_RESULTS)/6_final_hold.rpt STAGE=scripts/hold_cells.tcl \
+		$(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/6_final_hold.log 2>&1 \
+		|| { tail -20 $(FLOW_RESULTS)/6_final_hold.log; exit 1; }
+	cat $(FLOW_RESULTS)/6_final_hold.rpt

@@ -10,47 +10,8 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 # scan chains stitched by location
-set sync_inputs $::env(SYNC_INPUTS)
-set flop_file [open $::env(RESULTS)/scan_flops.txt w]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  set first_stage 0
-  set net [[$inst findITerm D] getNet]
-  for {set depth 0} {$depth < 3 && $net ne "NULL"} {incr depth} {
-    set port_found 0
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] in $sync_inputs} {
-        set first_stage 1
-      }
-      set port_found 1
-    }
-    if {$port_found} {
-      break
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [llength [$driver getITerms]] > 4} {
-      break
-    }
-    set net NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  puts $flop_file "[$inst getName] $x $y $first_stage"
-}
-close $flop_file
+source $::env(FLOW_DIR)/scan_flops.tcl
+write_scan_flops $::env(RESULTS)/scan_flops.txt 0
 
 set port_file [open $::env(RESULTS)/scan_ports.txt w]
 foreach bterm [$block getBTerms] {

@@ -326,7 +326,7 @@ def main():
             net_of[(inst, pin)] = net["name"]
     master_of = {c["name"]: c["master"] for c in placed.components}
     def reaches(net, source, depth=16):
-        # repair may put buffers and inverters on a chain's nets, and a link may share an inverter
+        # repair may put buffers, delay cells and inverters on a chain's nets, and a link may share an inverter
         # of the functional logic, so the parity is left to the scan shift simulation
         if net is not None and net == source:
             return True
@@ -334,7 +334,7 @@ def main():
             return False
         for inst, pin in pins_on.get(net, []):
             master = master_of.get(inst, "")
-            if pin == "Y" and re.match(r"^(BUF|INV)", master):
+            if pin == "Y" and re.match(r"^(BUF|HB|INV)", master):
                 if reaches(net_of.get((inst, "A")), source, depth - 1):
                     return True
         return False

@@ -31,7 +31,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_RESULTS)/scan_chains.txt
+$(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_RESULTS)/scan_chains_final.txt
 	mkdir -p $(@D)
 	cp $< $@
 

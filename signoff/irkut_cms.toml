@@ -26,7 +26,7 @@ model = ["sim/fakeram7_64x256.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched by location after the first global placement and again by clock leaf once the tree is built"
 
 [[crossing]]
 scheme = "reset"
