@@ -92,7 +92,13 @@ signoff:
 	$(MAKE) scan-shift
 	$(MAKE) x-reset
 	$(MAKE) handoff
-	signoff run $(CONFIG) -j 8
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
+
+# the same, with the release bars, under which nothing may be open, and the
+# run's figures written to runs/signoff.csv
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
 
 ifeq ($(wildcard tb/bench.mk),)
 bench:
