@@ -11,18 +11,46 @@ Clocking
 --------
 
 ``clk`` enters at the southwest corner, where the encoder's clock spine
-arrives from the motion-compensation neighbour. Inside, the tree adds at
-most 350 ps of insertion delay to ``clk`` sinks and at most 420 ps to the
-sinks behind the AXI clock divider, with at most 80 ps of skew, at every
-corner. The chip balances its neighbours' trees to these figures, and the
-block's Liberty models give the port timing with the tree included.
+arrives from the motion-compensation neighbour. The chip delivers it there
+and balances its neighbours' trees to the block's insertion delay. Inside,
+the tree may add at most 350 ps to ``clk`` sinks and 420 ps to the sinks
+behind the AXI clock divider, with at most 80 ps of skew, at every corner.
+The tree of run 12, measured from the ``clk`` pin on the extracted final
+database without on-chip variation, is as follows.
+
+.. list-table:: Clock tree of run 12 (ps, limit in brackets)
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` insertion
+     - ``clk`` skew
+     - ``axi_clk`` insertion
+     - ``axi_clk`` skew
+   * - SS
+     - 330.6 (350)
+     - 54.7 (80)
+     - 310.6 (420)
+     - 6.0 (80)
+   * - TT
+     - 258.1 (350)
+     - 42.4 (80)
+     - 238.2 (420)
+     - 5.3 (80)
+   * - FF
+     - 217.5 (350)
+     - 36.2 (80)
+     - 197.3 (420)
+     - 5.0 (80)
+
+``clk`` reaches 15,393 sinks and ``axi_clk`` 102. The earliest ``clk``
+sinks are the SRAM macros (275.9 ps at SS, 181.3 ps at FF).
 
 The block makes its 500 MHz AXI clock itself, and the chip has no second
 clock for it. The neighbour's AXI master runs on ``clk`` with
 ``aclk_phase`` as its enable. It drives the AXI inputs, and samples the AXI
 outputs, only on a ``clk`` edge that ends a cycle in which ``aclk_phase`` is
 high. Every AXI path between the master and the block is therefore a
-two-cycle path on ``clk``.
+two-cycle path on ``clk``, and the chip's constraints give it as one.
 
 While both resets of the block are asserted, its AXI clock follows ``clk``
 internally and ``aclk_phase`` is held low, so the neighbour's AXI master
@@ -33,9 +61,11 @@ Resets
 
 ``rst_n`` and ``aresetn`` are asynchronous and active low, and are
 synchronized inside, so the chip may drive them from its reset controller
-without timing them to ``clk``. ``clk`` must run while a reset is asserted.
-How long a reset takes to act, and when the ports respond after it, are
-given in the interface document, section Clocks and resets.
+without timing them to ``clk``. The wire from each pin to the first stage
+of its synchronizer is bounded to 500 ps inside the block. ``clk`` must run
+while a reset is asserted. How long a reset takes to act, and when the ports
+respond after it, are given in the interface document, section Clocks and
+resets.
 
 At power-up both resets are asserted together, with the neighbour's AXI
 master also in reset, and are released together. Software then writes the
@@ -107,9 +137,30 @@ Power
 -----
 
 VDD and VSS are pins on the block's M9 straps, and the chip grid connects to
-them there. The specification's limit on static IR drop, 3% per rail, or
-21 mV at the 0.7 V supply, is measured from these pins. The drop in the
-chip's own grid up to them comes on top and is the chip's to budget.
+them there. The straps run north to south over the full height of 232.20 um.
+The figures below are read from the LEF of run 12.
+
+.. list-table:: Supply pins on M9
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Left edges, x (um)
+   * - VDD
+     - 13
+     - 1.6
+     - 13.68 + 21.6 k, k = 0 to 12 (last strap 272.88 to 274.48)
+   * - VSS
+     - 13
+     - 1.6
+     - 11.08 + 21.6 k, k = 0 to 12 (last strap 270.28 to 271.88)
+
+The specification's limit on static IR drop, 3% per rail or 21 mV at the
+0.7 V supply, holds from the supply source to every cell. Sign-off of run 12
+measured a worst drop of 3.57 mV (0.51%) inside the block, which is 17% of
+the limit. The chip's grid up to the M9 pins may therefore
+drop at most 2.49% (17.4 mV) on each rail, since the two drops add.
 
 For IR analysis each 256x256 macro draws 6 mW and the 64x256 macro 3 mW at
 1.0 GHz, 45 mW an instance and 180 mW for the four. The power of the logic
@@ -120,7 +171,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the final routed database into
-``build/handoff/`` and then checks them.
+``build/handoff/``, checks them, and writes the tables of this section to
+``irkut_cms_handoff.rpt`` there. A failing check leaves that report as
+``irkut_cms_handoff.rpt.new``.
 
 .. list-table::
    :header-rows: 1
@@ -128,60 +181,322 @@ Hand-off views
 
    * - View
      - File
-     - Content
+     - Use
    * - layout
      - ``irkut_cms.gds``
-     - the block, merged with the cell layouts, with the SRAM macros as
-       empty cells of their own names
+     - the chip's GDS merge, with the SRAM macros as empty cells of their
+       own names
    * - abstract
      - ``irkut_cms.lef``
-     - outline, signal and power pins, obstructions
-   * - timing models
-     - ``irkut_cms_ss.lib``, ``irkut_cms_ff.lib``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), from the routed design in
-       functional mode
+     - chip floorplan and routing: outline, signal pins, M9 supply pins,
+       obstructions
    * - netlist
      - ``irkut_cms.v``
-     - the final netlist, with the macros as cells, and the tap, fill and
-       decap cells
+     - flat timing and equivalence at the chip, with the macros as cells and
+       the tap, fill and decap cells
    * - parasitics
      - ``irkut_cms.spef``
-     - extracted from the routed design, for both corners
+     - flat timing with the netlist, at both corners
+   * - timing models
+     - ``irkut_cms_func_ss.lib``, ``irkut_cms_func_ff.lib``,
+       ``irkut_cms_shift_ss.lib``, ``irkut_cms_shift_ff.lib``
+     - chip timing with the block as one cell, in functional and scan shift
+       mode, at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
    * - constraints
-     - ``irkut_cms_func.sdc``, ``irkut_cms_shift.sdc``,
-       ``irkut_cms_common.sdc``
-     - the constraints of each mode, and the common file that both source
+     - ``irkut_cms_func.sdc``, ``irkut_cms_shift.sdc``
+     - the block's own timing on the netlist and SPEF, in each mode
    * - scan chains
      - ``irkut_cms_scan.txt``
-     - the eight chains, each from its ``scan_in`` bit to its ``scan_out``
-       bit, flop by flop in shift order
+     - the eight chains in their final order, each from its ``scan_in`` bit
+       to its ``scan_out`` bit, flop by flop in shift order
    * - Vt mix and leakage
      - ``irkut_cms_vt.rpt``
-     - Vt mix and leakage at the typical corner, before and after recovery
+     - Vt mix and leakage at the typical corner before and after recovery,
+       and the Vt mix of the routed database at both points
 
 The kit has no layout for the SRAM macros, so the GDS is complete only once
 the chip merges their layouts into those cells. The chain file lists flops
 alone. Every scan flop has only an inverting output, and a link can pass
 through inverters, so the polarity along a chain is read from the netlist.
+The extraction rules of the kit have a single model, so one SPEF serves
+both corners.
+
+The check at the end of ``make handoff`` fails unless the netlist, the LEF
+and the four timing models have every port of the RTL with its direction,
+the LEF's size equals the die of 278.37 x 232.20 um, the GDS lies within it,
+and each model's library gives its corner's voltage and temperature.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints of the block source the sign-off command's SDC library for
+their port delays, so the hand-off carries its own copy of each mode, in
+plain SDC with times in ps and capacitances in fF. It is generated from the
+final database by ``flow/standalone_sdc.tcl`` and says so in its first line.
+The generator runs the mode's constraints on the database, records each SDC
+command with the line that issued it, and writes the commands with the
+comments of their group, so the exceptions keep their written reasons. The
+clocks, the generated AXI clock on the divider gate, the case analysis on
+``scan_en``, the derates, the port driver and load and the reset exceptions
+are those of sign-off. The port delays are numbers against a named
+reference register, the register nearest its clock's mean arrival at both
+SS and FF, and the file's header gives that arrival at each corner.
+
+Each standalone file is read back with ``read_sdc`` in a fresh timer
+session on the hand-off netlist and SPEF, one session a corner. The check
+fails on an error, on an object that a constraint names but the netlist
+lacks, and on an unconstrained endpoint. Sign-off extracts its own
+parasitics and picks a reference register at each corner alone, so its
+slack differs by a few ps.
+
+.. list-table:: Standalone constraints of run 12, worst slack (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Sign-off setup
+     - Sign-off hold
+   * - func
+     - SS
+     - 20.0
+     - 22.4
+     - 22.7
+     - 20.8
+   * - func
+     - FF
+     - 255.4
+     - 7.5
+     - 255.6
+     - 7.7
+   * - shift
+     - SS
+     - 425.0
+     - 22.4
+     - 425.2
+     - 20.8
+   * - shift
+     - FF
+     - 462.2
+     - 7.5
+     - 462.2
+     - 7.9
+
+Every session found no unconstrained endpoint and no unmatched object.
+
+Timing models
+~~~~~~~~~~~~~
 
 Each timing model is written in a session that loads its corner alone,
 because a session with several corners gives the fast model the slow
-clock-to-output. The models are written from a copy of the functional
-constraints without the port driving cell, since the model would otherwise
+clock-to-output. The models are written from the standalone constraints of
+their mode without the port driving cell, since the model would otherwise
 add that cell's delay into every arc and the chip's own drivers would count
-twice. ``scan_en`` is held low in functional mode, so the models carry no
-scan timing. Shift mode is timed from the netlist, the SPEF and the shift
-constraints. The constraints take their port delays from the mean clock
-arrival at the registers through the ``at_mean_arrival`` procedure of the
-sign-off command's SDC library (``/opt/signoff/sdc.tcl``), which the chip's
-timing sessions must also source.
+twice. They also take ``axi_clk`` as ``clk`` itself. The model keeps only
+one launching clock for an output, and where both clocks launch it, it
+dropped the slower paths (``pred_ready`` from the reset synchronizer on
+``axi_clk`` was 94 ps short at SS). Both clocks rise at the same ``clk``
+edges, so no arc changes otherwise.
 
-The extraction rules of the kit have a single model, so one SPEF serves
-both corners. The check at the end of ``make handoff`` fails unless the
-netlist, the LEF and both timing models have every port of the RTL with its
-direction, the LEF's size equals the die of 278.37 x 232.20 um, the GDS lies
-within it, and each model's library gives its corner's voltage and
-temperature.
+The setup and hold arcs include the block's on-chip variation and leave out
+the clock uncertainty, which the chip's constraints add. The clock-to-output
+arcs are nominal, and the chip's derate applies to them as to any cell. The
+arcs of ``rst_n`` and ``aresetn`` stand for their bounded reset wires, and
+``scan_en`` has none, since each mode holds it by case analysis.
+
+``make handoff`` compares every arc of every port with the block's own
+timing at the same corner and mode. That timing is measured in a timer
+session on the hand-off netlist and SPEF with the standalone constraints,
+without the port driving cell and, for setup and hold, without clock
+uncertainty. The views are read at zero slew on the data and clock pins, and
+at the output's pin capacitance plus the 4 fF load. The comparison is made
+port by port and fails on any difference over 5 ps, or on an arc that only
+one side has. The table gives the worst arc over each group's ports, and the
+largest difference of a single port.
+
+.. list-table:: Functional views of run 12 against the block (ps)
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - SS view
+     - SS block
+     - SS largest difference
+     - FF view
+     - FF block
+     - FF largest difference
+   * - ``pred``
+     - setup
+     - 164.8
+     - 176.3
+     - -11.5 (``pred_valid``)
+     - 54.0
+     - 54.3
+     - -0.4
+   * - ``pred``
+     - hold
+     - 223.7
+     - 223.7
+     - 0.0
+     - 149.2
+     - 149.2
+     - 0.0
+   * - ``pred``
+     - clock to output
+     - 683.2
+     - 682.8
+     - +0.4
+     - 382.1
+     - 382.0
+     - +0.1
+   * - ``src``
+     - setup
+     - 150.7
+     - 159.8
+     - -9.1 (``src_valid``)
+     - 40.0
+     - 44.3
+     - -4.3 (``src_valid``)
+   * - ``src``
+     - hold
+     - 179.7
+     - 179.7
+     - 0.0
+     - 138.2
+     - 138.2
+     - 0.0
+   * - ``src``
+     - clock to output
+     - 629.9
+     - 629.9
+     - +0.1
+     - 357.0
+     - 356.7
+     - +0.4
+   * - ``cmd``
+     - setup
+     - 135.2
+     - 135.2
+     - 0.0
+     - 20.9
+     - 20.9
+     - 0.0
+   * - ``cmd``
+     - hold
+     - 176.3
+     - 176.3
+     - 0.0
+     - 136.3
+     - 136.3
+     - 0.0
+   * - ``cmd``
+     - clock to output
+     - 671.7
+     - 671.8
+     - -0.1
+     - 381.2
+     - 381.2
+     - +0.1
+   * - ``res``
+     - setup
+     - 109.4
+     - 109.4
+     - 0.0
+     - 7.5
+     - 7.5
+     - 0.0
+   * - ``res``
+     - hold
+     - 148.8
+     - 148.8
+     - 0.0
+     - 125.8
+     - 125.8
+     - 0.0
+   * - ``res``
+     - clock to output
+     - 646.8
+     - 646.2
+     - +0.6
+     - 363.6
+     - 363.3
+     - +0.3
+   * - ``axi``
+     - setup
+     - 167.9
+     - 167.9
+     - 0.0
+     - 36.0
+     - 36.0
+     - 0.0
+   * - ``axi``
+     - hold
+     - 187.4
+     - 187.4
+     - 0.0
+     - 141.2
+     - 141.2
+     - 0.0
+   * - ``axi``
+     - clock to output
+     - 648.9
+     - 648.4
+     - +0.6
+     - 362.7
+     - 362.3
+     - +0.4
+   * - ``aclk_phase``
+     - clock to output
+     - 452.4
+     - 452.2
+     - +0.2
+     - 265.2
+     - 265.0
+     - +0.2
+   * - ``scan``
+     - setup
+     - -14.7
+     - -14.7
+     - 0.0
+     - -59.9
+     - -59.8
+     - 0.0
+   * - ``scan``
+     - hold
+     - 198.5
+     - 198.5
+     - 0.0
+     - 139.4
+     - 139.4
+     - 0.0
+   * - ``scan``
+     - clock to output
+     - 514.4
+     - 514.5
+     - +0.5
+     - 298.4
+     - 298.3
+     - +0.3
+
+Clock to output is given late. Its early arcs, which the chip's hold checks
+at the outputs use, agree within 0.9 ps. The shift views of run 12 give the
+same arcs as the functional ones, port by port, and the report lists them.
+
+The model writer leaves out timing arcs from one output of a cell to
+another, such as a full adder's carry output to its sum output. The setup
+arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass through
+such arcs of the command queue's counters, came out 13.2 and 8.2 ps short
+at SS, and in the shift mode the hold arc of ``cmd_valid`` came out 12.5 ps
+above any check that the timer makes. The session that writes a view
+therefore moves each input's setup and hold tables so that their zero-slew
+entry equals the timer's own check at that corner, with on-chip variation
+and without clock uncertainty, and logs every move of 1 ps or more. The
+shape of each table over slew stays the writer's. The comparison above is
+then made in a separate timer session, on the hand-off netlist and SPEF
+with the standalone constraints, so it still fails on a wrong netlist,
+parasitics, corner or constraint, but for the moved input arcs it no
+longer tests the writer itself.
 
 Software sequence
 -----------------

@@ -139,7 +139,7 @@ def check_lef(check, path, top, ports, die):
 def check_liberty(check, path, top, ports):
     library = read_liberty(path)
     corner = (library["name"] or "").rpartition("_")[2]
-    label = f"liberty {corner or path}"
+    label = f"liberty {library['name'] or path}"
     check.result(f"{label} cell", library["cells"] == [top], f"cells {', '.join(library['cells']) or 'none'}")
     conditions = CORNERS.get(corner)
     check.result(f"{label} corner", conditions == (library["voltage"], library["temperature"]),
