@@ -93,3 +93,10 @@ A second whole sign-off run on the same layout, with ``--record``, wrote run
 check not applicable, since that run writes the record::
 
     SIGNOFF PASS irkut_cms: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. image:: images/run12_layout.png
+   :width: 360
+   :alt: routed layout of run 12
+
+The routed layout of run 12, drawn from its final database by the small
+layout picture target of the flow.

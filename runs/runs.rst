@@ -148,6 +148,16 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,967
      - `Clock gate upsizing`_
+   * - 13
+     - e0700d4
+     - as run 10, with the chains stitched again by clock leaf after the tree
+     - +20.1 (sign-off +24.6)
+     - 0
+     - +10.1 (sign-off +5.9)
+     - 5
+     - 0
+     - 9,753
+     - `Scan chains by clock leaf`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -156,3 +166,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _Hold ECO and Vt recovery: 05_eco_recovery.rst
 .. _Clean rebuild: 06_clean_rebuild.rst
 .. _Clock gate upsizing: 07_clock_gates.rst
+.. _Scan chains by clock leaf: 08_scan_order.rst
