@@ -15,10 +15,10 @@ arrives from the motion-compensation neighbour. The chip delivers it there
 and balances its neighbours' trees to the block's insertion delay. Inside,
 the tree may add at most 350 ps to ``clk`` sinks and 420 ps to the sinks
 behind the AXI clock divider, with at most 80 ps of skew, at every corner.
-The tree of run 12, measured from the ``clk`` pin on the extracted final
+The tree of run 13, measured from the ``clk`` pin on the extracted final
 database without on-chip variation, is as follows.
 
-.. list-table:: Clock tree of run 12 (ps, limit in brackets)
+.. list-table:: Clock tree of run 13 (ps, limit in brackets)
    :header-rows: 1
 
    * - Corner
@@ -27,23 +27,23 @@ database without on-chip variation, is as follows.
      - ``axi_clk`` insertion
      - ``axi_clk`` skew
    * - SS
-     - 330.6 (350)
-     - 54.7 (80)
-     - 310.6 (420)
-     - 6.0 (80)
+     - 329.8 (350)
+     - 53.2 (80)
+     - 309.6 (420)
+     - 7.0 (80)
    * - TT
-     - 258.1 (350)
-     - 42.4 (80)
-     - 238.2 (420)
-     - 5.3 (80)
+     - 256.3 (350)
+     - 39.8 (80)
+     - 237.4 (420)
+     - 6.0 (80)
    * - FF
-     - 217.5 (350)
-     - 36.2 (80)
-     - 197.3 (420)
-     - 5.0 (80)
+     - 214.9 (350)
+     - 32.7 (80)
+     - 196.7 (420)
+     - 5.5 (80)
 
 ``clk`` reaches 15,393 sinks and ``axi_clk`` 102. The earliest ``clk``
-sinks are the SRAM macros (275.9 ps at SS, 181.3 ps at FF).
+sinks are the SRAM macros (276.6 ps at SS, 182.2 ps at FF).
 
 The block makes its 500 MHz AXI clock itself, and the chip has no second
 clock for it. The neighbour's AXI master runs on ``clk`` with
@@ -138,7 +138,7 @@ Power
 
 VDD and VSS are pins on the block's M9 straps, and the chip grid connects to
 them there. The straps run north to south over the full height of 232.20 um.
-The figures below are read from the LEF of run 12.
+The figures below are read from the LEF of run 13.
 
 .. list-table:: Supply pins on M9
    :header-rows: 1
@@ -157,7 +157,7 @@ The figures below are read from the LEF of run 12.
      - 11.08 + 21.6 k, k = 0 to 12 (last strap 270.28 to 271.88)
 
 The specification's limit on static IR drop, 3% per rail or 21 mV at the
-0.7 V supply, holds from the supply source to every cell. Sign-off of run 12
+0.7 V supply, holds from the supply source to every cell. Sign-off of run 13
 measured a worst drop of 3.57 mV (0.51%) inside the block, which is 17% of
 the limit. The chip's grid up to the M9 pins may therefore
 drop at most 2.49% (17.4 mV) on each rail, since the two drops add.
@@ -249,7 +249,7 @@ lacks, and on an unconstrained endpoint. Sign-off extracts its own
 parasitics and picks a reference register at each corner alone, so its
 slack differs by a few ps.
 
-.. list-table:: Standalone constraints of run 12, worst slack (ps)
+.. list-table:: Standalone constraints of run 13, worst slack (ps)
    :header-rows: 1
 
    * - Mode
@@ -260,28 +260,28 @@ slack differs by a few ps.
      - Sign-off hold
    * - func
      - SS
-     - 20.0
-     - 22.4
-     - 22.7
-     - 20.8
+     - 20.1
+     - 29.9
+     - 24.6
+     - 29.7
    * - func
      - FF
-     - 255.4
-     - 7.5
-     - 255.6
-     - 7.7
+     - 257.7
+     - 10.1
+     - 259.5
+     - 5.9
    * - shift
      - SS
-     - 425.0
-     - 22.4
-     - 425.2
-     - 20.8
+     - 424.1
+     - 29.9
+     - 424.3
+     - 29.7
    * - shift
      - FF
-     - 462.2
-     - 7.5
-     - 462.2
-     - 7.9
+     - 461.8
+     - 10.1
+     - 461.8
+     - 5.9
 
 Every session found no unconstrained endpoint and no unmatched object.
 
@@ -315,7 +315,7 @@ port by port and fails on any difference over 5 ps, or on an arc that only
 one side has. The table gives the worst arc over each group's ports, and the
 largest difference of a single port.
 
-.. list-table:: Functional views of run 12 against the block (ps)
+.. list-table:: Functional views of run 13 against the block (ps)
    :header-rows: 1
 
    * - Group
@@ -328,167 +328,167 @@ largest difference of a single port.
      - FF largest difference
    * - ``pred``
      - setup
-     - 164.8
-     - 176.3
-     - -11.5 (``pred_valid``)
-     - 54.0
-     - 54.3
-     - -0.4
+     - 164.7
+     - 164.7
+     - -0.0
+     - 42.4
+     - 42.4
+     - +0.0
    * - ``pred``
      - hold
-     - 223.7
-     - 223.7
-     - 0.0
-     - 149.2
-     - 149.2
-     - 0.0
+     - 226.7
+     - 226.7
+     - -0.0
+     - 148.5
+     - 148.5
+     - +0.0
    * - ``pred``
      - clock to output
-     - 683.2
-     - 682.8
-     - +0.4
-     - 382.1
-     - 382.0
+     - 703.4
+     - 703.1
+     - +0.3
+     - 392.2
+     - 392.2
      - +0.1
    * - ``src``
      - setup
-     - 150.7
-     - 159.8
-     - -9.1 (``src_valid``)
-     - 40.0
-     - 44.3
-     - -4.3 (``src_valid``)
+     - 162.9
+     - 162.9
+     - +0.0
+     - 45.5
+     - 45.5
+     - +0.0
    * - ``src``
      - hold
-     - 179.7
-     - 179.7
-     - 0.0
-     - 138.2
-     - 138.2
-     - 0.0
+     - 169.8
+     - 169.8
+     - +0.0
+     - 134.8
+     - 134.8
+     - +0.0
    * - ``src``
      - clock to output
-     - 629.9
-     - 629.9
-     - +0.1
-     - 357.0
-     - 356.7
-     - +0.4
-   * - ``cmd``
-     - setup
-     - 135.2
-     - 135.2
-     - 0.0
-     - 20.9
-     - 20.9
-     - 0.0
-   * - ``cmd``
-     - hold
-     - 176.3
-     - 176.3
-     - 0.0
-     - 136.3
-     - 136.3
-     - 0.0
-   * - ``cmd``
-     - clock to output
-     - 671.7
-     - 671.8
-     - -0.1
-     - 381.2
-     - 381.2
-     - +0.1
-   * - ``res``
-     - setup
-     - 109.4
-     - 109.4
-     - 0.0
-     - 7.5
-     - 7.5
-     - 0.0
-   * - ``res``
-     - hold
-     - 148.8
-     - 148.8
-     - 0.0
-     - 125.8
-     - 125.8
-     - 0.0
-   * - ``res``
-     - clock to output
-     - 646.8
-     - 646.2
+     - 654.2
+     - 653.5
      - +0.6
-     - 363.6
-     - 363.3
+     - 371.2
+     - 370.9
+     - +0.3
+   * - ``cmd``
+     - setup
+     - 162.5
+     - 162.5
+     - -0.0
+     - 36.0
+     - 36.0
+     - +0.0
+   * - ``cmd``
+     - hold
+     - 164.1
+     - 164.1
+     - -0.0
+     - 132.1
+     - 132.1
+     - +0.0
+   * - ``cmd``
+     - clock to output
+     - 700.6
+     - 700.8
+     - -0.2
+     - 395.8
+     - 395.6
+     - +0.2
+   * - ``res``
+     - setup
+     - 82.1
+     - 82.1
+     - +0.0
+     - 2.2
+     - 2.2
+     - +0.0
+   * - ``res``
+     - hold
+     - 158.3
+     - 158.3
+     - +0.0
+     - 128.4
+     - 128.4
+     - -0.0
+   * - ``res``
+     - clock to output
+     - 657.7
+     - 657.4
+     - +0.4
+     - 369.3
+     - 369.0
      - +0.3
    * - ``axi``
      - setup
-     - 167.9
-     - 167.9
-     - 0.0
-     - 36.0
-     - 36.0
-     - 0.0
+     - 171.1
+     - 171.1
+     - +0.0
+     - 37.8
+     - 37.8
+     - +0.0
    * - ``axi``
      - hold
-     - 187.4
-     - 187.4
-     - 0.0
-     - 141.2
-     - 141.2
-     - 0.0
+     - 190.9
+     - 190.9
+     - +0.0
+     - 141.6
+     - 141.6
+     - +0.0
    * - ``axi``
      - clock to output
-     - 648.9
-     - 648.4
+     - 691.2
+     - 690.7
      - +0.6
-     - 362.7
-     - 362.3
+     - 380.6
+     - 380.2
      - +0.4
    * - ``aclk_phase``
      - clock to output
-     - 452.4
-     - 452.2
-     - +0.2
-     - 265.2
-     - 265.0
+     - 455.8
+     - 455.3
+     - +0.5
+     - 266.1
+     - 265.9
      - +0.2
    * - ``scan``
      - setup
-     - -14.7
-     - -14.7
-     - 0.0
-     - -59.9
-     - -59.8
-     - 0.0
+     - -2.7
+     - -2.7
+     - -0.0
+     - -57.6
+     - -57.7
+     - +0.0
    * - ``scan``
      - hold
-     - 198.5
-     - 198.5
-     - 0.0
-     - 139.4
-     - 139.4
-     - 0.0
+     - 219.2
+     - 219.2
+     - -0.0
+     - 146.8
+     - 146.9
+     - +0.0
    * - ``scan``
      - clock to output
-     - 514.4
-     - 514.5
+     - 561.6
+     - 561.4
      - +0.5
-     - 298.4
-     - 298.3
+     - 324.8
+     - 324.8
      - +0.3
 
 Clock to output is given late. Its early arcs, which the chip's hold checks
-at the outputs use, agree within 0.9 ps. The shift views of run 12 give the
+at the outputs use, agree within 0.7 ps. The shift views of run 13 give the
 same arcs as the functional ones, port by port, and the report lists them.
 
 The model writer leaves out timing arcs from one output of a cell to
 another, such as a full adder's carry output to its sum output. The setup
 arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass through
-such arcs of the command queue's counters, came out 13.2 and 8.2 ps short
-at SS, and in the shift mode the hold arc of ``cmd_valid`` came out 12.5 ps
-above any check that the timer makes. The session that writes a view
+such arcs of the command queue's counters, came out 15.5 and 5.9 ps short
+at SS on run 13, and in the shift mode the hold arc of ``cmd_valid`` came
+out 12.9 ps above any check that the timer makes. The session that writes a view
 therefore moves each input's setup and hold tables so that their zero-slew
 entry equals the timer's own check at that corner, with on-chip variation
 and without clock uncertainty, and logs every move of 1 ps or more. The

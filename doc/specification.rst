@@ -542,13 +542,28 @@ address, write data and output registers of its two banks and their hold
 buffers. The area below the source bank holds the source register and the
 command queue.
 
-From west to east the band holds the prediction input queue and the first
-write stage, the sequencer, the select and operand registers at the centre
-with pipe 0 north and pipe 1 south of them, then the rate unit, the selector
-and the result queue by the east edge. Every bank lies within about 150 um
-of the select. The southwest corner is kept free of macros for the clock
-entry, the divider and the AXI slave. The macros obstruct M1 to M4 only, so
-crossbar wires may cross them on M5 to M7.
+The units have no fences, so the placer arranges them in the band by their
+connections. The figure shows the placed design, with the standard cells
+coloured by unit. The prediction input queue and the first write stage lie
+at the west end of the band, and the rate unit west of centre, beside the
+configuration registers and the AXI slave that write its tables. The select
+and the shared operand registers sit at the centre with the first blend
+stage among them, and the two pipes fill the band east of them, pipe 1 to
+the north and pipe 0 to the south. The selector and the result queue lie by
+the east edge above ALTREF, and the source register and the command queue
+beside the source bank. The plan had put the rate unit at the east end and
+the pipes north and south of the select, and the placer's arrangement is
+kept because it meets timing and routes (see the runs). The southwest
+corner is kept free of macros for the clock entry, the divider and the AXI
+slave. The macros obstruct M1 to M4 only, so crossbar wires may cross them
+on M5 to M7.
+
+.. figure:: images/floorplan.png
+   :width: 100%
+   :alt: placed design, macros labelled by reference, standard cells coloured by unit
+
+   The placed design without routing, drawn by ``make floorplan-picture``
+   from the placement of run 13. Tap cells are not drawn.
 
 .. list-table::
    :header-rows: 1
