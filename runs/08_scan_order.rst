@@ -175,9 +175,18 @@ CI still checks the chains at placement, in their order by location,
 because its flow ends at global placement. The same check runs on the final
 layout in ``make signoff``.
 
-Not checked on this layout: DRC outside the 135 of 672 windows that the
-sign-off command drew, and LVS below the cells' pins, since ASAP7 has no
-LVS deck.
+The sign-off report's own notes say what its checks read and left out.
+
+* The DRC deck ran on 135 of the die's 672 windows of 10 um, and 127,553
+  markers in 13 rules that stock blocks break too were not judged.
+* LVS traced metal and vias to the cells' pins and extracted no device,
+  since ASAP7 has no LVS deck.
+* DRC and LVS took the SRAM macros as their LEF pins.
+* The antenna check does not apply, since the kit has no antenna rules.
+* Routing held the clock tree's nets to the LEF's spacing, not to their
+  non-default rule's.
+* Power leaves out glitches, and takes the macros' power from their view
+  and the specification's figures.
 
 .. image:: images/run13_layout.png
    :width: 360
