@@ -94,11 +94,11 @@ signoff:
 	$(MAKE) handoff
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 
-# the same, with the release bars, under which nothing may be open, and the
-# run's figures written to runs/signoff.csv
+# the same, with the release bars, under which nothing may be open and the
+# figures must match runs/signoff.csv
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS="--release --record"
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 ifeq ($(wildcard tb/bench.mk),)
 bench:
