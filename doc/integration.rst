@@ -15,10 +15,10 @@ arrives from the motion-compensation neighbour. The chip delivers it there
 and balances its neighbours' trees to the block's insertion delay. Inside,
 the tree may add at most 350 ps to ``clk`` sinks and 420 ps to the sinks
 behind the AXI clock divider, with at most 80 ps of skew, at every corner.
-The tree of run 13, measured from the ``clk`` pin on the extracted final
+The tree of run 16, measured from the ``clk`` pin on the extracted final
 database without on-chip variation, is as follows.
 
-.. list-table:: Clock tree of run 13 (ps, limit in brackets)
+.. list-table:: Clock tree of run 16 (ps, limit in brackets)
    :header-rows: 1
 
    * - Corner
@@ -138,7 +138,7 @@ Power
 
 VDD and VSS are pins on the block's M9 straps, and the chip grid connects to
 them there. The straps run north to south over the full height of 232.20 um.
-The figures below are read from the LEF of run 13.
+The figures below are read from the LEF of run 16.
 
 .. list-table:: Supply pins on M9
    :header-rows: 1
@@ -157,7 +157,7 @@ The figures below are read from the LEF of run 13.
      - 11.08 + 21.6 k, k = 0 to 12 (last strap 270.28 to 271.88)
 
 The specification's limit on static IR drop, 3% per rail or 21 mV at the
-0.7 V supply, holds from the supply source to every cell. Sign-off of run 13
+0.7 V supply, holds from the supply source to every cell. Sign-off of run 16
 measured a worst drop of 3.57 mV (0.51%) inside the block, which is 17% of
 the limit. The chip's grid up to the M9 pins may therefore
 drop at most 2.49% (17.4 mV) on each rail, since the two drops add.
@@ -249,7 +249,7 @@ lacks, and on an unconstrained endpoint. Sign-off extracts its own
 parasitics and picks a reference register at each corner alone, so its
 slack differs by a few ps.
 
-.. list-table:: Standalone constraints of run 13, worst slack (ps)
+.. list-table:: Standalone constraints of run 16, worst slack (ps)
    :header-rows: 1
 
    * - Mode
@@ -315,7 +315,7 @@ port by port and fails on any difference over 5 ps, or on an arc that only
 one side has. The table gives the worst arc over each group's ports, and the
 largest difference of a single port.
 
-.. list-table:: Functional views of run 13 against the block (ps)
+.. list-table:: Functional views of run 16 against the block (ps)
    :header-rows: 1
 
    * - Group
@@ -480,14 +480,14 @@ largest difference of a single port.
      - +0.3
 
 Clock to output is given late. Its early arcs, which the chip's hold checks
-at the outputs use, agree within 0.7 ps. The shift views of run 13 give the
+at the outputs use, agree within 0.7 ps. The shift views of run 16 give the
 same arcs as the functional ones, port by port, and the report lists them.
 
 The model writer leaves out timing arcs from one output of a cell to
 another, such as a full adder's carry output to its sum output. The setup
 arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass through
 such arcs of the command queue's counters, came out 15.5 and 5.9 ps short
-at SS on run 13, and in the shift mode the hold arc of ``cmd_valid`` came
+at SS on run 16, and in the shift mode the hold arc of ``cmd_valid`` came
 out 12.9 ps above any check that the timer makes. The session that writes a view
 therefore moves each input's setup and hold tables so that their zero-slew
 entry equals the timer's own check at that corner, with on-chip variation

@@ -158,6 +158,36 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,753
      - `Scan chains by clock leaf`_
+   * - 14
+     - dc2aaca
+     - ``make release``, layout and own checks passed, sign-off refused ``--release`` with ``--record``
+     - not judged
+     - n/a
+     - not judged
+     - 5
+     - 0
+     - 9,753
+     - `Release run`_
+   * - 15
+     - 1773d2c
+     - ``make release``, sign-off refused two pending lists
+     - not judged
+     - n/a
+     - not judged
+     - 5
+     - 0
+     - 9,753
+     - `Release run`_
+   * - 16
+     - abd6d61
+     - ``make release`` in a fresh clone, release 1.0
+     - +20.1 (sign-off +24.6)
+     - 0
+     - +10.1 (sign-off +5.9)
+     - 5
+     - 0
+     - 9,753
+     - `Release run`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -167,3 +197,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _Clean rebuild: 06_clean_rebuild.rst
 .. _Clock gate upsizing: 07_clock_gates.rst
 .. _Scan chains by clock leaf: 08_scan_order.rst
+.. _Release run: 09_release.rst
