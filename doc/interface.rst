@@ -503,7 +503,8 @@ These are the cases where requests meet on one address or resource.
 4. Two loads to one address: the later accepted one stands.
 5. A configuration write is applied between two blocks, so every candidate
    of a block is scored with one configuration. While a write waits, no
-   block starts. The write response follows the apply. A read returns the
+   block starts. The apply falls in a core cycle that ends on an
+   ``axi_clk`` edge, and ``axi_bvalid`` rises at that edge. A read returns the
    registers as they are, so it does not see a write that has not been
    applied.
 6. An AXI read and write to one register in the same ``axi_clk`` cycle: the

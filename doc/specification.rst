@@ -332,8 +332,14 @@ Configuration apply
 
 The AXI slave runs on ``axi_clk`` and the configuration registers on
 ``clk``. An accepted write waits as pending until the sequencer applies it
-in a cycle between two blocks, when no job is issued. No block starts while
-a write is pending, and the write response follows the apply. After an
+in a cycle between two blocks, when no job is issued. The apply is made only
+in a core cycle that ends on an ``axi_clk`` edge, at which the slave drops
+the request and raises the response. The rate tables and configuration
+registers therefore change only at ``axi_clk`` edges, and the constraints
+give the paths from the slave's write registers into the tables, and from
+the tables into the read data register, two core cycles. An assertion in
+the configuration registers fails on an apply in any other cycle. No block
+starts while a write is pending. After an
 apply the sequencer waits four cycles, during which the weights unit
 recomputes the distance weight and the equal-distance flag of every pair,
 and then starts the next block.

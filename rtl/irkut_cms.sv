@@ -299,6 +299,7 @@ module irkut_cms #(
         .result_count    (result_count),
         .res_push        (res_push),
         .scoring         (scoring),
+        .axi_edge        (axi_edge),
         .wr_pending      (wr_pending),
         .wr_apply        (wr_apply),
         .cfg_hint_bits   (cfg_hint_bits),

@@ -146,16 +146,14 @@ module irkut_config (
     assign write_select = decode(write_address);
     assign write_error = (write_select == SELECT_ID) | (write_select == SELECT_STATUS) | (write_select == SELECT_NONE);
 
-    // write_applied covers the apply until the slave drops its request on the
-    // next axi_clk edge, so wr_pending is low in the cycle after wr_apply
-    always_ff @(posedge clk) begin
-        if (wr_apply)
-            write_applied <= 1'b1;
-        else if (axi_edge)
-            write_applied <= 1'b0;
-    end
+    // an apply ends on an axi_clk edge, at which the slave drops its request
+    assign write_applied = wr_apply;
+    assign wr_pending = write_request & ~axi_rst;
 
-    assign wr_pending = write_request & ~write_applied & ~axi_rst;
+    // The rate tables' paths from the slave's write registers and into its read
+    // data are timed over two core cycles, which holds only while every apply
+    // ends on an axi_clk edge.
+    assert property (@(posedge clk) disable iff (core_rst !== 1'b0) !(wr_apply && !axi_edge));
 
     // registers
     irkut_clock_gate register_gate (

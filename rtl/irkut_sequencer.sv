@@ -12,6 +12,7 @@ module irkut_sequencer #(
     input  logic [1:0]  result_count,
     input  logic        res_push,
     output logic        scoring,
+    input  logic        axi_edge,
     input  logic        wr_pending,
     output logic        wr_apply,
     input  logic [3:0]  cfg_hint_bits,
@@ -105,8 +106,10 @@ module irkut_sequencer #(
     assign start = (~walk_valid | walk_last) & head_loaded & credit & ~wr_pending & settled;
     assign pop = start;
 
-    // configuration writes land between blocks, once no job still reads the weights
-    assign wr_apply = wr_pending & ~walk_valid & ~decode_valid & ~rst;
+    // configuration writes land between blocks, once no job still reads the weights,
+    // and only at an axi_clk edge, which gives the rate tables' paths to and from
+    // the AXI slave two core cycles
+    assign wr_apply = wr_pending & axi_edge & ~walk_valid & ~decode_valid & ~rst;
 
     always_ff @(posedge clk) begin
         if (rst) begin

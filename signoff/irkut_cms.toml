@@ -38,3 +38,7 @@ reason = "asynchronous reset pins, each taken by a two-stage synchronizer in the
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+[[fault]]
+patch = "tests/faults/apply_any_phase.patch"
+fails = "bench"
