@@ -35,6 +35,11 @@ set_dont_touch [get_cells -of_objects [get_pins -hierarchical */GCLK]]
 
 read_sdc -read_dir /opt/signoff $sdc
 
+# a grade's settings may ask for more setup margin than its constraints give
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)] && $::env(SYNTH_SETUP_UNCERTAINTY) ne ""} {
+    set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [all_clocks]
+}
+
 synthesize -effort high -stages $out_dir/stages
 
 report_results > $out_dir/results.txt
