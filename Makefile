@@ -1,8 +1,19 @@
 TOP := irkut_cms
-CONFIG := signoff/irkut_cms.toml
-SDC_FUNC := constraints/irkut_cms_func.sdc
-SDC_SHIFT := constraints/irkut_cms_shift.sdc
-SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) constraints/irkut_cms_common.sdc
+
+# speed grade: 1000 is the 1.0 GHz release, 1250 the 1.25 GHz grade beside it
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+NAME := $(TOP)
+BUILD := build
+else
+NAME := $(TOP)_$(GRADE)
+BUILD := build/$(GRADE)
+endif
+
+CONFIG := signoff/$(NAME).toml
+SDC_FUNC := constraints/$(NAME)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(addprefix constraints/$(TOP)_,func_mode.sdc common.sdc)
 
 ifeq ($(wildcard design.json),)
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -10,13 +21,14 @@ else
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
 
-SYNTH_DIR := build/synth
+SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-EQUIVALENCE_DIR := build/equivalence
-CI_DIR := build/ci
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+CI_DIR := $(BUILD)/ci
 
-# every tool run takes at most four threads
+# every tool run takes at most four threads, and sign-off runs eight jobs
 export THREADS ?= 4
+SIGNOFF_JOBS ?= 8
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -c
@@ -26,14 +38,15 @@ all: synth
 
 include tools/tools.mk
 -include tb/bench.mk
+-include flow/grade_$(GRADE).mk
 -include flow/flow.mk
 -include scripts/scan_shift.mk
 -include scripts/handoff.mk
 -include scripts/picture.mk
 
 # The layout's include names its own results; these are the places it is expected to leave them.
-PLACED_DEF ?= $(or $(FLOW_RESULTS),build/flow)/3_place.def
-PLACED_NETLIST ?= $(or $(FLOW_RESULTS),build/flow)/3_place.v
+PLACED_DEF ?= $(or $(FLOW_RESULTS),$(BUILD)/flow)/3_place.def
+PLACED_NETLIST ?= $(or $(FLOW_RESULTS),$(BUILD)/flow)/3_place.v
 EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
 
 # content stamps
@@ -44,7 +57,7 @@ EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # synthesis
-$(SYNTH_DIR)/inputs.sha: STAMP_INPUTS = $(RTL) $(SDC_ALL) $(SYNTH_SCRIPTS)
+$(SYNTH_DIR)/inputs.sha: STAMP_INPUTS = $(RTL) $(SDC_ALL) $(SYNTH_SCRIPTS) $(wildcard flow/grade_$(GRADE).mk)
 synth: $(SYNTH_NETLIST)
 
 # equivalence of the layout's last netlist with the RTL
@@ -53,10 +66,10 @@ $(EQUIVALENCE_DIR)/inputs.sha: place $(SYNTH_NETLIST)
 equivalence: $(EQUIVALENCE_DIR)/pass
 
 # equivalence of the handed-off netlist, after the hold ECO and the Vt recovery
-FINAL_NETLIST ?= $(or $(FLOW_RESULTS),build/flow)/6_final.v
+FINAL_NETLIST ?= $(or $(FLOW_RESULTS),$(BUILD)/flow)/6_final.v
 .PHONY: equivalence-final
 equivalence-final: $(FINAL_NETLIST)
-	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST) EQUIVALENCE_DIR=build/equivalence_final
+	$(MAKE) equivalence EQUIVALENCE_NETLIST=$(FINAL_NETLIST) EQUIVALENCE_DIR=$(BUILD)/equivalence_final
 
 # reference model
 model-test:
@@ -75,11 +88,12 @@ ci:
 	$(MAKE) flow-check
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) synth place flow-check equivalence early GRADE=1250
 
 # four-state reset run of the RTL
 .PHONY: x-reset
 x-reset:
-	sh tools/$(SIM)_x_reset.sh
+	sh tools/$(SIM)_x_reset.sh $(CURDIR)/$(BUILD)/x_reset
 
 # whole rebuild and sign-off, with the project's own checks beside it
 signoff:
@@ -92,13 +106,17 @@ signoff:
 	$(MAKE) scan-shift
 	$(MAKE) x-reset
 	$(MAKE) handoff
-	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # the same, with the release bars, under which nothing may be open and the
 # figures must match runs/signoff.csv
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
+
+# every target of the 1.25 GHz grade, as in make signoff-1250
+%-1250: FORCE
+	$(MAKE) $* GRADE=1250
 
 ifeq ($(wildcard tb/bench.mk),)
 bench:

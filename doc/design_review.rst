@@ -3,7 +3,8 @@ Irkut-CMS design review
 
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. R1 to R15 are the findings of that review
-and S1 to S6 the cases of a second reading. Every fix below is in the
+and S1 to S6 the cases of a second reading. G1 to G5 are the findings of a
+review of the 1.25 GHz grade's budgets, made before its first synthesis. Every fix below is in the
 Irkut-CMS specification or the Irkut-CMS interface document. Bench runs are
 named by their ``+test`` value and layout runs by their number in the run
 table. Every test and run named here exists and passes on the current
@@ -187,3 +188,49 @@ design.
        start.
      - four-state reset run, and ``reset_core``, ``reset_axi`` check
        ``aclk_phase`` in every run
+   * - G1
+     - The grade's stage budget of 730 ps left out skew, OCV on the clock
+       paths and the setup time. Release 1.0's worst path used about 825 ps
+       of 1,000 with +24.6 ps of slack, so 0.8 ns leaves about 625 ps, and a
+       700 ps path fails by about 75 ps.
+     - serious
+     - The specification states about 625 ps. Synthesis and placement time
+       the grade with 130 ps of setup uncertainty, 100 ps over the
+       constraints' 30 ps.
+     - the grade's placed and routed timing at SS, and its sign-off setup
+       slack, with the margin in the run record
+   * - G2
+     - Port delays scaled with the clock (320, 360, 400 and 880 ps) gave the
+       block 80 to 220 ps that the requirements' figures in picoseconds do
+       not, although the neighbour's clock-to-output does not scale.
+     - serious
+     - The grade keeps 400, 450, 450, 500 ps and 1.1 ns outside, which leaves
+       400, 350, 350 and 300 ps and 0.5 ns of AXI inside.
+     - sign-off slack in the func mode of ``irkut_cms_1250``
+   * - G3
+     - With 350 ps inside, ``src_valid`` into the command queue's wait
+       register (447 ps inside at 1.0 GHz placement) fails by about 100 ps,
+       and the plan had no step for port paths.
+     - serious
+     - Ports are a class of their own: synthesis and placement margin,
+       sizing and Vt first, and a register at the pin only if a report shows
+       the need.
+     - placed timing by port group in the grade's first placement record,
+       and sign-off slack
+   * - G4
+     - The rate tables are written from the AXI slave and read into its read
+       data register in one core cycle, through decode and fanout, so the
+       1,471 table endpoints under 200 ps at 1.0 GHz fail at 0.8 ns.
+     - serious
+     - A write is applied only in a core cycle that ends on an ``axi_clk``
+       edge, and both directions get two core cycles. The tables stay beside
+       the slave.
+     - the sign-off fault ``apply_any_phase`` (the apply's assertion fails
+       the bench), and sign-off slack
+   * - G5
+     - A larger netlist cannot be at 47% starting utilization in the fixed
+       outline, so the floorplan check would fail for the grade.
+     - minor
+     - The grade keeps the 1.0 GHz outline, and its utilization is reported
+       and not held to 47%.
+     - the grade's floorplan and scan check (``make flow-check-1250``)

@@ -805,6 +805,61 @@ and the 64x256 macro 3 mW at 1.0 GHz, 45 mW in all, or about 64 mA at
 0.7 V. The power of the logic comes from the sustained workload run of the
 testbench.
 
+Speed grade 1.25 GHz
+--------------------
+
+The same design is also built for a 1.25 GHz core clock, from the same RTL,
+floorplan, outline, pins and grid. Its constraints differ only in the
+period, which the entry file ``constraints/irkut_cms_1250_func.sdc`` sets to
+800 ps, so ``axi_clk`` runs at 625 MHz. Scan shift stays at 100 MHz. Its
+sign-off configuration is ``irkut_cms_1250``, and ``make TARGET-1250`` builds
+any target of it in ``build/1250``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 20 35
+
+   * - Figure
+     - Value
+     - Derivation
+   * - usable logic and wire in a stage, slow corner
+     - about 625 ps
+     - 800 less 30 ps of uncertainty, 5% OCV on both clock paths of about
+       330 ps, up to 55 ps of skew, the setup time and the clock-to-output
+   * - ``pred_*`` inside
+     - 400 ps
+     - 800 - 400
+   * - ``src_*``, ``cmd_*`` inside
+     - 350 ps
+     - 800 - 450
+   * - ``res_*``, ``aclk_phase`` inside
+     - 300 ps
+     - 800 - 500
+   * - ``axi_*`` inside
+     - 500 ps
+     - 1,600 - 1,100
+   * - SRAM power for the IR analysis
+     - 7.5 and 3.75 mW
+     - the 1.0 GHz figures times 1.25
+
+The port delays outside stay those of the 1.0 GHz grade in picoseconds,
+because a neighbour's clock-to-output and the skew between blocks do not
+shrink with the clock. Synthesis and placement time the grade with 130 ps
+of setup uncertainty, 100 ps more than the constraints, because the clock
+tree's OCV and skew and the detailed routing take about that much back. The
+repair after the tree and after global routing keeps 40 ps of setup slack
+for the same reason. Synthesis builds the lane's, the pipes' and the rate
+unit's adders as prefix adders at this clock, where the 1.0 GHz build keeps
+ripple carries.
+
+Port paths hold the least slack in this grade. Their delays count from the
+mean clock arrival, which carries no common clock path with the capturing
+register, so 5% OCV on about 300 ps of insertion takes about 30 ps from both
+the setup and the hold side of every port path. The hold ECO therefore
+places each delay cell at the load pin of the short path that has the most
+setup slack, and leaves an end short of its hold margin, though not of zero,
+rather than make a functional setup path fail.
+
 Levels
 ------
 

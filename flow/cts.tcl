@@ -184,7 +184,9 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup repair is kept off the tree, which it would otherwise delay at the
 # capture registers of near misses, past the insertion limit.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold repair keeps the setup margin too: without it, delay cells on the
+# shared part of a port's fanout took the setup slack of every other load.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

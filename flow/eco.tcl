@@ -22,6 +22,74 @@ read_extracted $::env(RESULTS)/5_eco_$mode.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# Setup slack of the functional mode, which a delay cell must leave above
+# zero. The shift round takes it from a functional session run beforehand,
+# since a delay cell on a port's path for shift hold lands on a functional
+# path too.
+set functional_setup {}
+if {$mode ne "func"} {
+  set slack_file [open $::env(ECO_SETUP_SLACK)]
+  foreach line [split [string trim [read $slack_file]] "\n"] {
+    lassign [split $line "\t"] name slack
+    dict set functional_setup $name $slack
+  }
+  close $slack_file
+}
+set delay_count {}
+
+proc setup_room {pin} {
+  global mode functional_setup delay_count
+  set name [get_full_name $pin]
+  if {$mode eq "func"} {
+    set slack [get_property $pin slack_max]
+  } else {
+    set slack [expr {[dict exists $functional_setup $name] ? [dict get $functional_setup $name] : $::env(ECO_SETUP_WATCH)}]
+    if {[dict exists $delay_count $name]} {
+      set slack [expr {$slack - [dict get $delay_count $name] * $::env(ECO_DELAY_SETUP_COST)}]
+    }
+  }
+  return [expr {$slack - $::env(ECO_DELAY_SETUP_COST)}]
+}
+
+# A delay cell goes at the load pin of the short path that has the most
+# setup room, which is often a side input where a long path and a short one
+# meet, so that the long path keeps its slack. The port buffer stays next to
+# its port. The shift round knows the functional slack only as it was before
+# the round, so it pads the end itself, where no other end's path runs.
+proc delay_pin {end_pin} {
+  global mode
+  if {$mode ne "func"} {
+    return [list $end_pin [setup_room $end_pin]]
+  }
+  set path [lindex [find_timing_paths -path_delay min -scenes FF -to $end_pin \
+    -group_path_count 1 -endpoint_path_count 1] 0]
+  set best {}
+  set best_room {}
+  set after_port 0
+  set first 1
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {$first} {
+      set first 0
+      set after_port [get_property $pin is_port]
+      continue
+    }
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {$after_port} {
+      set after_port 0
+      continue
+    }
+    set room [setup_room $pin]
+    if {$best eq "" || $room > $best_room} {
+      set best $pin
+      set best_room $room
+    }
+  }
+  return [list $best $best_room]
+}
+
 # hold ends at the fast corner
 # A port's minimum input delay counts from the register nearest the mean
 # clock arrival, which sign-off's timer picks up to 10 ps away from ours,
@@ -51,7 +119,7 @@ if {[llength $short_ends]} {
   set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
   global_route -start_incremental
 
-  # One delay cell goes in front of each short end, and another in each
+  # One delay cell goes on each short end's path, and another in each
   # later round while the end is still short, up to three deep.
   set delay_cell [lindex [get_lib_cells $::env(ECO_DELAY_CELL)] 0]
   set index 0
@@ -59,16 +127,22 @@ if {[llength $short_ends]} {
     set still_short {}
     foreach entry $short_ends {
       lassign $entry pin margin
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+      lassign [delay_pin $pin] load room
+      if {$load eq "" || $room < 0} {
+        puts "eco: [get_full_name $pin] left short, functional setup would fall to [format %.1f $room] ps"
+        continue
+      }
+      lassign [[sta::sta_to_db_pin $load] getAvgXY] - x y
       set location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-      insert_buffer -buffer_cell $delay_cell -load_pins $pin -location $location \
+      insert_buffer -buffer_cell $delay_cell -load_pins $load -location $location \
         -buffer_name eco_hold_${mode}_$index -net_name eco_hold_${mode}_net_$index
+      dict incr delay_count [get_full_name $load]
       incr index
     }
     foreach entry $short_ends {
       lassign $entry pin margin
       set slack [get_property $pin slack_min]
-      if {$slack < $margin} {
+      if {$slack < $margin && [lindex [delay_pin $pin] 1] >= 0} {
         lappend still_short $entry
       }
     }

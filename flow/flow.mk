@@ -1,5 +1,5 @@
 FLOW_DIR ?= flow
-FLOW_RESULTS ?= build/flow
+FLOW_RESULTS ?= $(BUILD)/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 OPENROAD ?= openroad
@@ -66,6 +66,10 @@ SHIFT_SDC ?= $(SDC_SHIFT)
 export ECO_HOLD_MARGIN ?= 5
 export ECO_PORT_HOLD_MARGIN ?= 20
 export ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
+# the delay cell's largest delay at SS with what rerouting adds, and the
+# setup slack watched for it
+export ECO_DELAY_SETUP_COST ?= 50
+export ECO_SETUP_WATCH ?= 200
 export RECOVER_SETUP_MARGIN ?= $(SETUP_MARGIN)
 export RECOVER_SLACK_BANDS ?= 300 200 150 100 75 50
 RVT_MIN_SHARE ?= 35
@@ -114,6 +118,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOORPLAN_
 	$(PYTHON) scripts/vt_mix.py --def $(FLOW_RESULTS)/2_floorplan.def --stage floorplan > $(FLOW_RESULTS)/2_floorplan.vt_mix \
 		|| { cat $(FLOW_RESULTS)/2_floorplan.vt_mix; exit 1; }
 	cat $(FLOW_RESULTS)/2_floorplan.vt_mix
+	$(PYTHON) scripts/vt_mix.py --netlist $(FLOORPLAN_NETLIST) --stage synthesis > $(FLOW_RESULTS)/1_synth.vt_mix \
+		|| { cat $(FLOW_RESULTS)/1_synth.vt_mix; exit 1; }
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FUNC_SDC) \
 		$(addprefix $(FLOW_DIR)/,run.tcl place.tcl libraries.tcl scan_flops.tcl scan_chains.py scan_stitch.tcl)
@@ -174,14 +180,18 @@ clock-check: $(FINAL_ODB)
 # One session a mode, shift first, so that the functional session times
 # the cells that the shift round added. Any router violation fails the stage.
 $(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
-		$(addprefix $(FLOW_DIR)/,run.tcl eco.tcl libraries.tcl)
+		$(addprefix $(FLOW_DIR)/,run.tcl eco.tcl eco_setup_slack.tcl libraries.tcl)
 	cp $< $@
+	CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) ECO_SETUP_SLACK=$(FLOW_RESULTS)/5_eco_setup.tsv \
+		STAGE=$(FLOW_DIR)/eco_setup_slack.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/5_eco_setup.log 2>&1 \
+		|| { tail -30 $(FLOW_RESULTS)/5_eco_setup.log; exit 1; }
+	grep "^eco:" $(FLOW_RESULTS)/5_eco_setup.log
 	for sdc in $(SHIFT_SDC) $(FUNC_SDC); do \
 		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
-		CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$$sdc RESULTS=$(FLOW_RESULTS) \
+		CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$$sdc RESULTS=$(FLOW_RESULTS) ECO_SETUP_SLACK=$(FLOW_RESULTS)/5_eco_setup.tsv \
 		STAGE=$(FLOW_DIR)/eco.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/5_eco_$$mode.log 2>&1 \
-		|| { tail -30 $(FLOW_RESULTS)/5_eco_$$mode.log; exit 1; }; \
-		grep -E "^eco: .*(has|added|reroute)" $(FLOW_RESULTS)/5_eco_$$mode.log; \
+		|| { cp $@ $(FLOW_RESULTS)/5_eco_failed.odb; tail -30 $(FLOW_RESULTS)/5_eco_$$mode.log; exit 1; }; \
+		grep -E "^eco: .*(has|added|reroute|left)" $(FLOW_RESULTS)/5_eco_$$mode.log; \
 		! grep -m 20 . $(FLOW_RESULTS)/5_eco_$${mode}_drc.rpt || exit 1; \
 	done
 
@@ -216,7 +226,15 @@ $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS) --gds $(FLOW_GDS) \
 		--abstract 'fakeram7_*' --out $@
 
-$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/1_synth.vt_mix: $(FLOW_RESULTS)/2_floorplan.odb
+
+$(FLOW_RESULTS)/3_place.vt_mix: $(FLOW_RESULTS)/3_place.odb
+
+$(FLOW_RESULTS)/4_cts.vt_mix: $(FLOW_RESULTS)/4_cts.odb
+
+$(FLOW_RESULTS)/5_route.vt_mix: $(FLOW_RESULTS)/5_route.odb
+
+$(FLOW_RESULTS)/5_recover.vt_mix: $(FLOW_RESULTS)/5_recover.odb
 
 $(FLOW_RESULTS)/3_place.def $(PLACED_NETLIST) $(FLOW_RESULTS)/scan_chains.txt: $(FLOW_RESULTS)/3_place.odb
 
@@ -236,13 +254,13 @@ route-picture: $(FLOW_RESULTS)/6_final.def $(FLOW_DIR)/picture.tcl
 
 flow-check: $(PLACED_DEF) $(FLOW_RESULTS)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(PLACED_DEF) \
-		--chains $(FLOW_RESULTS)/scan_chains.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef
+		--chains $(FLOW_RESULTS)/scan_chains.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef $(FLOW_CHECK_FLAGS)
 
 # the same checks on the final layout, with the chains in their final order
 .PHONY: flow-check-final
 flow-check-final: $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains_final.txt
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FINAL_DEF) \
-		--chains $(FLOW_RESULTS)/scan_chains_final.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef
+		--chains $(FLOW_RESULTS)/scan_chains_final.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef $(FLOW_CHECK_FLAGS)
 
 # hold and delay cells by the kind of path they pad
 .PHONY: hold-report
@@ -251,3 +269,19 @@ hold-report: $(FINAL_ODB)
 		$(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/6_final_hold.log 2>&1 \
 		|| { tail -20 $(FLOW_RESULTS)/6_final_hold.log; exit 1; }
 	cat $(FLOW_RESULTS)/6_final_hold.rpt
+
+# failing setup endpoints by class at a stage, slow corner, functional mode
+ENDPOINT_STAGE ?= 3_place
+ENDPOINT_BOUND ?= 100
+.PHONY: endpoint-classes
+endpoint-classes: $(FLOW_RESULTS)/$(ENDPOINT_STAGE).odb scripts/endpoint_slack.tcl scripts/endpoint_classes.py
+	DESIGN=$< CLOCK_TREE_BUILT=$(if $(filter 2_% 3_%,$(ENDPOINT_STAGE)),0,1) FUNC_SDC=$(FUNC_SDC) \
+		$(if $(wildcard $(FLOW_RESULTS)/$(ENDPOINT_STAGE).spef),SPEF=$(FLOW_RESULTS)/$(ENDPOINT_STAGE).spef) \
+		ENDPOINTS=$(FLOW_RESULTS)/$(ENDPOINT_STAGE)_endpoints.tsv SLACK_BOUND=$(ENDPOINT_BOUND) \
+		STAGE=scripts/endpoint_slack.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_endpoints.log 2>&1 \
+		|| { tail -20 $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_endpoints.log; exit 1; }
+	grep "^endpoints:" $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_endpoints.log
+	$(PYTHON) scripts/endpoint_classes.py --endpoints $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_endpoints.tsv --bound 0 \
+		--title "endpoints with negative setup slack at $(ENDPOINT_STAGE), SS, func" | tee $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_classes.rpt
+	$(PYTHON) scripts/endpoint_classes.py --endpoints $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_endpoints.tsv --bound $(ENDPOINT_BOUND) \
+		--title "endpoints under $(ENDPOINT_BOUND) ps of setup slack at $(ENDPOINT_STAGE), SS, func" | tee -a $(FLOW_RESULTS)/$(ENDPOINT_STAGE)_classes.rpt

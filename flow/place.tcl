@@ -2,6 +2,9 @@ set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/libraries.tcl
 read_db $::env(RESULTS)/2_floorplan.odb
 read_sdc $::env(FUNC_SDC)
+if {[info exists ::env(PLACE_SETUP_UNCERTAINTY)]} {
+  set_clock_uncertainty -setup $::env(PLACE_SETUP_UNCERTAINTY) [all_clocks]
+}
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICG*}
 set block [ord::get_db_block]
@@ -40,6 +43,9 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+if {[info exists ::env(PLACE_SETUP_UNCERTAINTY)]} {
+  repair_timing -setup -skip_last_gasp
+}
 detailed_placement
 improve_placement
 check_placement
@@ -51,7 +57,10 @@ write_def $::env(RESULTS)/3_place.def
 write_verilog $::env(RESULTS)/3_place.v
 report_design_area
 
-# timing at the slow corner
+# timing at the slow corner, under the mode's own constraints
+if {[info exists ::env(PLACE_SETUP_UNCERTAINTY)]} {
+  read_sdc $::env(FUNC_SDC)
+}
 set report $::env(RESULTS)/3_place_timing.rpt
 group_path -name input -from [all_inputs -no_clocks]
 group_path -name output -to [all_outputs]

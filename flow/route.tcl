@@ -25,7 +25,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold repair keeps the setup margin too: without it, delay cells on the
+# shared part of a port's fanout took the setup slack of every other load.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 global_route -start_incremental

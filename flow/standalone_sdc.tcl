@@ -95,7 +95,11 @@ proc port_query {ports} {
   return [query get_ports [lsort $names]]
 }
 
+# Brackets in a flat name are escaped, since a query reads them as a pattern.
 proc query {command names} {
+  if {$command ne "get_ports"} {
+    set names [lmap name $names { string map {[ \\[ ] \\]} $name }]
+  }
   if {[llength $names] == 1 && [regexp {^[\w.*]+$} [lindex $names 0]]} {
     return "\[$command [lindex $names 0]\]"
   }

@@ -160,6 +160,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain definitions of the flow")
     parser.add_argument("--settings", required=True, help="the flow's make settings")
     parser.add_argument("--lef-dir", required=True, help="folder of the macro and cell LEFs")
+    parser.add_argument("--report-utilization", action="store_true",
+                        help="report the utilization without holding it to the target, for a grade in the fixed outline")
     args = parser.parse_args()
 
     check = Check()
@@ -210,9 +212,14 @@ def main():
         else:
             check.result("cells", False, f"no LEF size for {master}")
     utilization = area / core_area
-    check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"{100 * utilization:.2f} % of the core at the floorplan, cells and macros "
-                 f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
+    if args.report_utilization:
+        check.result("utilization", True,
+                     f"{100 * utilization:.2f} % of the core at the floorplan, cells and macros "
+                     f"(reported only, in the outline sized at {100 * UTILIZATION:.0f} %)")
+    else:
+        check.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                     f"{100 * utilization:.2f} % of the core at the floorplan, cells and macros "
+                     f"(target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f})")
 
     # macros
     x0, y0, x1, y1 = placed.core

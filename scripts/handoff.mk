@@ -1,6 +1,6 @@
-HANDOFF_DIR ?= build/handoff
-HANDOFF_WORK ?= build/handoff_work
-HANDOFF_RESULTS = $(or $(FLOW_RESULTS),build/flow)
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(BUILD)/handoff_work
+HANDOFF_RESULTS = $(or $(FLOW_RESULTS),$(BUILD)/flow)
 HANDOFF_DESIGN = $(or $(FINAL_ODB),$(HANDOFF_RESULTS)/6_final.odb)
 HANDOFF_GDS = $(or $(FINAL_GDS),$(HANDOFF_RESULTS)/6_final.gds)
 HANDOFF_MODES ?= func shift
@@ -15,7 +15,7 @@ HANDOFF_DIE ?= 278.37 232.20
 HANDOFF_ARC_TOLERANCE ?= 5
 
 # The sign-off figures that the report sets beside the standalone constraints' slack.
-SIGNOFF_FIGURES ?= $(wildcard build/signoff/$(TOP)/report.json)
+SIGNOFF_FIGURES ?= $(wildcard build/signoff/$(NAME)/report.json)
 
 HANDOFF_VIEWS_OF = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)$(mode)_$(corner)$(2)))
 HANDOFF_ABSTRACT = $(addprefix $(HANDOFF_DIR)/$(TOP),.lef .v .spef)
@@ -43,11 +43,12 @@ $(HANDOFF_DIR)/$(TOP)_scan.txt: $(HANDOFF_RESULTS)/scan_chains_final.txt
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_vt.rpt: $(addprefix $(HANDOFF_RESULTS)/,vt_leakage.rpt 5_route.vt_mix 5_recover.vt_mix)
+HANDOFF_VT_STAGES = 1_synth 3_place 4_cts 5_route 5_recover
+$(HANDOFF_DIR)/$(TOP)_vt.rpt: $(addprefix $(HANDOFF_RESULTS)/,vt_leakage.rpt $(addsuffix .vt_mix,$(HANDOFF_VT_STAGES)))
 	mkdir -p $(@D)
-	{ cat $(HANDOFF_RESULTS)/vt_leakage.rpt; echo; echo "Vt mix of the routed database, before recovery"; \
-		cat $(HANDOFF_RESULTS)/5_route.vt_mix; echo; echo "Vt mix of the routed database, after recovery"; \
-		cat $(HANDOFF_RESULTS)/5_recover.vt_mix; } > $@
+	{ cat $(HANDOFF_RESULTS)/vt_leakage.rpt; echo; echo "Vt mix by stage: synthesis, placement, clock tree,"; \
+		echo "routing (before recovery) and recovery, all measured on the netlist or database of the stage"; \
+		for stage in $(HANDOFF_VT_STAGES); do echo; cat $(HANDOFF_RESULTS)/$$stage.vt_mix; done; } > $@
 
 # abstract, netlist and parasitics
 $(HANDOFF_ABSTRACT) &: $(HANDOFF_DESIGN) $(HANDOFF_SCRIPTS)
@@ -59,14 +60,19 @@ $(HANDOFF_ABSTRACT) &: $(HANDOFF_DESIGN) $(HANDOFF_SCRIPTS)
 # standalone constraints of each mode
 # The port delays follow the built tree, so they are taken from the final
 # database with both corners of the views loaded.
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/$(TOP)_%.sdc constraints/$(TOP)_common.sdc $(HANDOFF_DESIGN) \
+HANDOFF_MODE_SDC_func = $(or $(SDC_FUNC),constraints/$(TOP)_func.sdc)
+HANDOFF_MODE_SDC_shift = $(or $(SDC_SHIFT),constraints/$(TOP)_shift.sdc)
+define HANDOFF_MODE_RULES
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_MODE_SDC_$(1)) $(wildcard constraints/$(TOP)_*.sdc) $(HANDOFF_DESIGN) \
 		$(HANDOFF_DIR)/$(TOP).spef $(FLOW_DIR)/standalone_sdc.tcl $(FLOW_DIR)/libraries.tcl
 	mkdir -p $(HANDOFF_WORK)
-	CORNERS="$(shell echo $(HANDOFF_CORNERS) | tr a-z A-Z)" MODE_SDC=$< STANDALONE_SDC=$@ DESIGN=$(HANDOFF_DESIGN) \
-		SPEF=$(HANDOFF_DIR)/$(TOP).spef STAGE=$(FLOW_DIR)/standalone_sdc.tcl $(HANDOFF_RUN) \
-		> $(HANDOFF_WORK)/standalone_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/standalone_$*.log; exit 1; }
-	grep "^standalone sdc:" $(HANDOFF_WORK)/standalone_$*.log
-	! grep -n "^ *source \|at_mean_arrival\|/opt/" $@
+	CORNERS="$(shell echo $(HANDOFF_CORNERS) | tr a-z A-Z)" MODE_SDC=$(HANDOFF_MODE_SDC_$(1)) STANDALONE_SDC=$$@ \
+		DESIGN=$(HANDOFF_DESIGN) SPEF=$(HANDOFF_DIR)/$(TOP).spef STAGE=$(FLOW_DIR)/standalone_sdc.tcl $(HANDOFF_RUN) \
+		> $(HANDOFF_WORK)/standalone_$(1).log 2>&1 || { tail -20 $(HANDOFF_WORK)/standalone_$(1).log; exit 1; }
+	grep "^standalone sdc:" $(HANDOFF_WORK)/standalone_$(1).log
+	! grep -n "^ *source \|at_mean_arrival\|/opt/" $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_MODE_RULES,$(mode))))
 
 # Constraints of the timing views and of their check: no port driving cell,
 # which the model would add into every arc. The views also take axi_clk as
