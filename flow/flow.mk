@@ -103,7 +103,8 @@ gds: $(FINAL_GDS)
 layout: $(FINAL_DEF) $(FINAL_ODB) $(FINAL_GDS) $(FLOW_RESULTS)/vt_leakage.rpt
 flow-pictures: $(FLOW_RESULTS)/2_floorplan.png $(FLOW_RESULTS)/3_place.png $(FLOW_RESULTS)/4_cts.png $(FLOW_RESULTS)/5_route.png
 
-$(FLOW_RESULTS)/floorplan_plan.tcl: $(FLOORPLAN_NETLIST) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/flow.mk
+$(FLOW_RESULTS)/floorplan_plan.tcl: $(FLOORPLAN_NETLIST) $(FLOW_DIR)/floorplan.py $(FLOW_DIR)/flow.mk \
+		$(wildcard $(FLOW_DIR)/grade_$(GRADE).mk)
 	mkdir -p $(FLOW_RESULTS)
 	$(PYTHON) $(FLOW_DIR)/floorplan.py --netlist $(FLOORPLAN_NETLIST) --lef $(FLOW_LEFS) \
 		--utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) --halo $(MACRO_HALO) \
