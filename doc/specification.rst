@@ -848,9 +848,16 @@ shrink with the clock. Synthesis and placement time the grade with 130 ps
 of setup uncertainty, 100 ps more than the constraints, because the clock
 tree's OCV and skew and the detailed routing take about that much back. The
 repair after the tree and after global routing keeps 40 ps of setup slack
-for the same reason. Synthesis builds the lane's, the pipes' and the rate
-unit's adders as prefix adders at this clock, where the 1.0 GHz build keeps
-ripple carries.
+for the same reason. The grade's clock tree is built from BUFx16f and BUFx24
+alone, because with BUFx12 stages the path to the northeast banks came to
+354 ps at SS, over the insertion limit.
+
+Synthesis has no option that picks an adder's form and builds each sum for
+the clock it is given. At 0.8 ns with the margin it uses 3,467 full and half
+adder cells, against 4,003 at 1.0 GHz, and its estimate of the widest sums
+comes about 10% sooner. The blend's subtract in the lane still ripples
+through ten full adders with one carry skip, and meets the clock with the
+other lane paths, so it is left as synthesis builds it.
 
 Port paths hold the least slack in this grade. Their delays count from the
 mean clock arrival, which carries no common clock path with the capturing
