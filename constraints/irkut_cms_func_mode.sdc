@@ -58,7 +58,11 @@ set table_gate {}
 foreach pin [get_pins -hierarchical */GCLK] {
     if {[string match *rate*table_gate* [get_full_name $pin]]} { lappend table_gate [get_cells -of_objects $pin] }
 }
+# slave write registers into the tables, two core cycles
 set_multicycle_path -setup -end 2 -from $slave_write -to [concat $rate_tables $table_gate]
+# their hold stays at the launching axi_clk edge
 set_multicycle_path -hold -end 1 -from $slave_write -to [concat $rate_tables $table_gate]
+# table entries into the read data register, two core cycles
 set_multicycle_path -setup -start 2 -from $rate_tables -to $read_data
+# their hold stays at the edge that loads the table
 set_multicycle_path -hold -start 1 -from $rate_tables -to $read_data

@@ -6,6 +6,10 @@ synth = "build/1250/synth/irkut_cms.v"
 def = "build/1250/flow/6_final.def"
 gds = "build/1250/flow/6_final.gds"
 
+# the workload's activity at the grade's own clock
+[power]
+workload = "test=workload +period_ns=0.8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/irkut_cms_1250_func.sdc"]
