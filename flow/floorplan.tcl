@@ -54,29 +54,34 @@ tapcell -distance $::env(TAP_DISTANCE) \
 source $::env(FLOW_DIR)/power.tcl
 
 # pins by port group
-set groups {
-  pred {pred_*}
-  source {src_* cmd_*}
-  result {res_*}
-  axi {axi_* rst_n aresetn aclk_phase}
-  scan {scan_*}
-}
-place_pin -pin_name clk -layer M5 -location $clock_pin_location -force_to_die_boundary
-set grouped [list clk]
-foreach {group patterns} $groups {
-  lassign [dict get $pin_regions $group] edge low high
-  set ports [get_ports $patterns]
-  set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
-  foreach port $ports {
-    lappend grouped [get_name $port]
+# A grade that shares another grade's pins takes their places as they are.
+if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
+  source $::env(PIN_PLACEMENT)
+} else {
+  set groups {
+    pred {pred_*}
+    source {src_* cmd_*}
+    result {res_*}
+    axi {axi_* rst_n aresetn aclk_phase}
+    scan {scan_*}
   }
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $grouped} {
-    error "floorplan: port [$bterm getName] belongs to no pin group"
+  place_pin -pin_name clk -layer M5 -location $clock_pin_location -force_to_die_boundary
+  set grouped [list clk]
+  foreach {group patterns} $groups {
+    lassign [dict get $pin_regions $group] edge low high
+    set ports [get_ports $patterns]
+    set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
+    foreach port $ports {
+      lappend grouped [get_name $port]
+    }
   }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $grouped} {
+      error "floorplan: port [$bterm getName] belongs to no pin group"
+    }
+  }
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
 }
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
 
 # results
 write_db $::env(RESULTS)/2_floorplan.odb
