@@ -7,6 +7,35 @@ pipeline. Its ports, registers and behaviour are given in the Irkut-CMS
 interface document, and its design in the Irkut-CMS specification. These
 notes give what the chip must provide round the block.
 
+The block is built in two speed grades from the same RTL, floorplan,
+outline and power grid. Both hand off a module ``irkut_cms`` with the same
+ports. They differ in their clocks, in the exact places of their signal
+pins and in the figures below.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - Grade
+     - Sign-off configuration
+     - ``clk`` period (ps)
+     - AXI clock
+     - Views
+     - Figures in these notes
+   * - 1.0 GHz
+     - ``irkut_cms``
+     - 1,000
+     - 500 MHz
+     - ``build/handoff/``
+     - run 21
+   * - 1.25 GHz
+     - ``irkut_cms_1250``
+     - 800
+     - 625 MHz
+     - ``build/1250/handoff/``
+     - run 22
+
+Scan shift runs at 100 MHz in both grades.
+
 Clocking
 --------
 
@@ -14,43 +43,68 @@ Clocking
 arrives from the motion-compensation neighbour. The chip delivers it there
 and balances its neighbours' trees to the block's insertion delay. Inside,
 the tree may add at most 350 ps to ``clk`` sinks and 420 ps to the sinks
-behind the AXI clock divider, with at most 80 ps of skew, at every corner.
-The tree of run 16, measured from the ``clk`` pin on the extracted final
-database without on-chip variation, is as follows.
+behind the AXI clock divider, with at most 80 ps of skew, at every corner
+and in both grades. The trees of run 21 and run 22, measured from the
+``clk`` pin on the extracted final database without on-chip variation, are
+as follows.
 
-.. list-table:: Clock tree of run 16 (ps, limit in brackets)
+.. list-table:: Clock tree of runs 21 and 22 (ps, limit in brackets)
    :header-rows: 1
 
-   * - Corner
+   * - Grade
+     - Corner
      - ``clk`` insertion
      - ``clk`` skew
      - ``axi_clk`` insertion
      - ``axi_clk`` skew
-   * - SS
-     - 329.8 (350)
-     - 53.2 (80)
-     - 309.6 (420)
-     - 7.0 (80)
-   * - TT
-     - 256.3 (350)
-     - 39.8 (80)
-     - 237.4 (420)
-     - 6.0 (80)
-   * - FF
-     - 214.9 (350)
-     - 32.7 (80)
-     - 196.7 (420)
-     - 5.5 (80)
+   * - 1.0 GHz
+     - SS
+     - 343.4 (350)
+     - 65.4 (80)
+     - 329.6 (420)
+     - 3.7 (80)
+   * - 1.0 GHz
+     - TT
+     - 261.3 (350)
+     - 47.6 (80)
+     - 248.4 (420)
+     - 3.2 (80)
+   * - 1.0 GHz
+     - FF
+     - 215.2 (350)
+     - 38.0 (80)
+     - 202.4 (420)
+     - 3.0 (80)
+   * - 1.25 GHz
+     - SS
+     - 328.2 (350)
+     - 42.9 (80)
+     - 316.8 (420)
+     - 8.5 (80)
+   * - 1.25 GHz
+     - TT
+     - 253.8 (350)
+     - 34.2 (80)
+     - 245.8 (420)
+     - 7.6 (80)
+   * - 1.25 GHz
+     - FF
+     - 212.4 (350)
+     - 30.1 (80)
+     - 205.3 (420)
+     - 6.9 (80)
 
-``clk`` reaches 15,393 sinks and ``axi_clk`` 102. The earliest ``clk``
-sinks are the SRAM macros (276.6 ps at SS, 182.2 ps at FF).
+In both grades ``clk`` reaches 15,392 sinks and ``axi_clk`` 102. The
+earliest ``clk`` sinks are the SRAM macros (278.0 ps at SS and 177.2 ps at
+FF on run 21, 285.3 ps and 182.4 ps on run 22).
 
-The block makes its 500 MHz AXI clock itself, and the chip has no second
-clock for it. The neighbour's AXI master runs on ``clk`` with
-``aclk_phase`` as its enable. It drives the AXI inputs, and samples the AXI
-outputs, only on a ``clk`` edge that ends a cycle in which ``aclk_phase`` is
-high. Every AXI path between the master and the block is therefore a
-two-cycle path on ``clk``, and the chip's constraints give it as one.
+The block makes its AXI clock itself, 500 MHz in the 1.0 GHz grade and
+625 MHz in the 1.25 GHz grade, and the chip has no second clock for it. The
+neighbour's AXI master runs on ``clk`` with ``aclk_phase`` as its enable. It
+drives the AXI inputs, and samples the AXI outputs, only on a ``clk`` edge
+that ends a cycle in which ``aclk_phase`` is high. Every AXI path between
+the master and the block is therefore a two-cycle path on ``clk`` in either
+grade, and the chip's constraints give it as one.
 
 While both resets of the block are asserted, its AXI clock follows ``clk``
 internally and ``aclk_phase`` is held low, so the neighbour's AXI master
@@ -84,11 +138,12 @@ Either reset may later be asserted alone:
 Port timing
 -----------
 
-The block is constrained with the following delays outside it. Each counts
-from the mean clock arrival at the registers on either side, so the
-neighbour's register-to-pin or pin-to-register path, wire included, must fit
-in it. The minimum delay outside is 0, so the block's hold checks are met
-for any path outside.
+The block is constrained with the following delays outside it, which are
+the same in picoseconds in both grades. Each counts from the mean clock
+arrival at the registers on either side, so the neighbour's
+register-to-pin or pin-to-register path, wire included, must fit in it. The
+minimum delay outside is 0, so the block's hold checks are met for any path
+outside.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +161,7 @@ for any path outside.
      - ``clk``
      - 500
    * - ``axi_*``
-     - AXI clock, 2,000 ps period
+     - AXI clock
      - 1,100
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - ``clk``
@@ -117,8 +172,32 @@ for any path outside.
 
 A ready output has the budget of its interface's data. Every input is
 assumed to be driven by an RVT ``BUFx4`` cell and every output to see 4 fF.
-The budgets inside the block are derived in the Irkut-CMS specification,
-section Port budgets.
+Because a neighbour's clock-to-output does not shrink with the clock, the
+1.25 GHz grade keeps these delays and leaves the block less time inside, as
+the table below gives. The budgets are derived in the Irkut-CMS
+specification, sections Port budgets and Speed grade 1.25 GHz.
+
+.. list-table:: Budget inside the block in functional mode (ps)
+   :header-rows: 1
+
+   * - Ports
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``pred_*``
+     - 600
+     - 400
+   * - ``src_*``, ``cmd_*``
+     - 550
+     - 350
+   * - ``res_*``, ``aclk_phase``
+     - 500
+     - 300
+   * - ``axi_*``
+     - 900
+     - 500
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 500
+     - 300
 
 Pins and layers
 ---------------
@@ -129,6 +208,12 @@ result port on the east edge. The AXI port, ``aclk_phase``, the resets and
 the scan ports are on the south edge. The exact ranges and layers are given
 in the Irkut-CMS specification, section Floorplan.
 
+Every signal pin other than ``clk`` is placed within its group's range in
+each build, so its exact position and layer are read from the LEF of the
+build that the chip takes. The LEFs of runs 21 and 22 place ``clk`` and six
+other pins at the same points, and the other 769 of the 776 signal pins at
+different points or on different layers, each on the same edge in both.
+
 The block routes signals on M1 to M7 and its power grid on M8 and M9, so the
 chip routes nothing over it. Its LEF obstructs every layer over the outline
 except the pins.
@@ -138,7 +223,8 @@ Power
 
 VDD and VSS are pins on the block's M9 straps, and the chip grid connects to
 them there. The straps run north to south over the full height of 232.20 um.
-The figures below are read from the LEF of run 16.
+The figures below are read from the LEFs of runs 21 and 22, which give the
+two supply pins identically.
 
 .. list-table:: Supply pins on M9
    :header-rows: 1
@@ -157,23 +243,71 @@ The figures below are read from the LEF of run 16.
      - 11.08 + 21.6 k, k = 0 to 12 (last strap 270.28 to 271.88)
 
 The specification's limit on static IR drop, 3% per rail or 21 mV at the
-0.7 V supply, holds from the supply source to every cell. Sign-off of run 16
-measured a worst drop of 3.57 mV (0.51%) inside the block, which is 17% of
-the limit. The chip's grid up to the M9 pins may therefore
-drop at most 2.49% (17.4 mV) on each rail, since the two drops add.
+0.7 V supply, holds from the supply source to every cell, and the chip's
+grid up to the M9 pins takes what the block leaves of it, since the two
+drops add. Run 22 could not compute the drop of the 1.25 GHz grade, so its
+figure comes from a later power and IR sign-off of the same routed database,
+with the workload at its 0.8 ns clock.
 
-For IR analysis each 256x256 macro draws 6 mW and the 64x256 macro 3 mW at
-1.0 GHz, 45 mW an instance and 180 mW for the four. The power of the logic
-is measured on the sustained workload run of the testbench and is recorded
-with the run.
+.. list-table:: Static IR drop inside the block and the chip's share
+   :header-rows: 1
+
+   * - Grade
+     - Measured on
+     - Worst drop inside
+     - Share of the limit
+     - Chip's grid may drop
+   * - 1.0 GHz
+     - sign-off of run 21
+     - 3.57 mV (0.51%)
+     - 17%
+     - 17.4 mV (2.49%)
+   * - 1.25 GHz
+     - database of run 22, measured apart
+     - 4.44 mV (0.63%)
+     - 21%
+     - 16.6 mV (2.37%)
+
+The worst drop of both grades is on VSS at the source macro. Both figures
+are estimates, because the SRAM macros' power is only what their timing
+models and the analysis figures below state.
+
+For IR analysis the SRAM macros draw the following power, which scales with
+the clock.
+
+.. list-table:: SRAM power for IR analysis (mW)
+   :header-rows: 1
+
+   * - Grade
+     - 256x256 macro
+     - 64x256 macro
+     - Instance
+     - Four instances
+   * - 1.0 GHz
+     - 6
+     - 3
+     - 45
+     - 180
+   * - 1.25 GHz
+     - 7.5
+     - 3.75
+     - 56.25
+     - 225
+
+The power of the logic is measured on the sustained workload run of the
+testbench and is recorded with the run.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the final routed database into
-``build/handoff/``, checks them, and writes the tables of this section to
-``irkut_cms_handoff.rpt`` there. A failing check leaves that report as
-``irkut_cms_handoff.rpt.new``.
+``make handoff`` builds the views of the 1.0 GHz grade from its final
+routed database into ``build/handoff/``, and ``make handoff-1250`` builds
+those of the 1.25 GHz grade into ``build/1250/handoff/``. Each target checks
+its views and writes the tables of this section to ``irkut_cms_handoff.rpt`` in
+its folder. A failing check leaves that report as
+``irkut_cms_handoff.rpt.new``. The two folders hold the same file names,
+and the netlist, LEF and timing models of both name the module
+``irkut_cms``, so every view of an instance must come from one folder.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +345,9 @@ Hand-off views
        to its ``scan_out`` bit, flop by flop in shift order
    * - Vt mix and leakage
      - ``irkut_cms_vt.rpt``
-     - Vt mix and leakage at the typical corner before and after recovery,
-       and the Vt mix of the routed database at both points
+     - the Vt mix after synthesis, placement, the clock tree, routing and
+       recovery, and the leakage at the typical corner before and after
+       recovery
 
 The kit has no layout for the SRAM macros, so the GDS is complete only once
 the chip merges their layouts into those cells. The chain file lists flops
@@ -224,7 +359,8 @@ both corners.
 The check at the end of ``make handoff`` fails unless the netlist, the LEF
 and the four timing models have every port of the RTL with its direction,
 the LEF's size equals the die of 278.37 x 232.20 um, the GDS lies within it,
-and each model's library gives its corner's voltage and temperature.
+and each model's library gives its corner's voltage and temperature. The
+same check ends ``make handoff-1250``.
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -240,7 +376,8 @@ clocks, the generated AXI clock on the divider gate, the case analysis on
 ``scan_en``, the derates, the port driver and load and the reset exceptions
 are those of sign-off. The port delays are numbers against a named
 reference register, the register nearest its clock's mean arrival at both
-SS and FF, and the file's header gives that arrival at each corner.
+SS and FF, and the file's header gives that arrival at each corner. The
+functional file of the 1.25 GHz grade gives ``clk`` an 800 ps period.
 
 Each standalone file is read back with ``read_sdc`` in a fresh timer
 session on the hand-off netlist and SPEF, one session a corner. The check
@@ -249,41 +386,75 @@ lacks, and on an unconstrained endpoint. Sign-off extracts its own
 parasitics and picks a reference register at each corner alone, so its
 slack differs by a few ps.
 
-.. list-table:: Standalone constraints of run 16, worst slack (ps)
+.. list-table:: Standalone constraints of runs 21 and 22, worst slack (ps)
    :header-rows: 1
 
-   * - Mode
+   * - Grade
+     - Mode
      - Corner
      - Setup
      - Hold
      - Sign-off setup
      - Sign-off hold
-   * - func
+   * - 1.0 GHz
+     - func
      - SS
-     - 20.1
-     - 29.9
-     - 24.6
-     - 29.7
-   * - func
+     - 20.4
+     - 26.2
+     - 26.2
+     - 26.4
+   * - 1.0 GHz
+     - func
      - FF
-     - 257.7
+     - 253.6
      - 10.1
-     - 259.5
-     - 5.9
-   * - shift
+     - 256.0
+     - 10.0
+   * - 1.0 GHz
+     - shift
      - SS
-     - 424.1
-     - 29.9
-     - 424.3
-     - 29.7
-   * - shift
+     - 425.2
+     - 26.2
+     - 425.2
+     - 26.4
+   * - 1.0 GHz
+     - shift
      - FF
-     - 461.8
+     - 462.2
      - 10.1
-     - 461.8
-     - 5.9
+     - 462.3
+     - 10.0
+   * - 1.25 GHz
+     - func
+     - SS
+     - 7.5
+     - 25.2
+     - 12.1
+     - 24.8
+   * - 1.25 GHz
+     - func
+     - FF
+     - 132.4
+     - 6.6
+     - 132.5
+     - 6.8
+   * - 1.25 GHz
+     - shift
+     - SS
+     - 421.1
+     - 25.2
+     - 422.3
+     - 24.8
+   * - 1.25 GHz
+     - shift
+     - FF
+     - 462.8
+     - 6.5
+     - 463.3
+     - 7.2
 
-Every session found no unconstrained endpoint and no unmatched object.
+Every session of both runs found no unconstrained endpoint and no unmatched
+object.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -305,17 +476,17 @@ arcs are nominal, and the chip's derate applies to them as to any cell. The
 arcs of ``rst_n`` and ``aresetn`` stand for their bounded reset wires, and
 ``scan_en`` has none, since each mode holds it by case analysis.
 
-``make handoff`` compares every arc of every port with the block's own
-timing at the same corner and mode. That timing is measured in a timer
+``make handoff`` and ``make handoff-1250`` compare every arc of every port
+with the block's own timing at the same corner and mode. That timing is measured in a timer
 session on the hand-off netlist and SPEF with the standalone constraints,
 without the port driving cell and, for setup and hold, without clock
 uncertainty. The views are read at zero slew on the data and clock pins, and
 at the output's pin capacitance plus the 4 fF load. The comparison is made
 port by port and fails on any difference over 5 ps, or on an arc that only
-one side has. The table gives the worst arc over each group's ports, and the
-largest difference of a single port.
+one side has. The tables give the worst arc over each group's ports, and the
+largest difference of a single port, for each grade.
 
-.. list-table:: Functional views of run 16 against the block (ps)
+.. list-table:: Functional views of run 21, 1.0 GHz, against the block (ps)
    :header-rows: 1
 
    * - Group
@@ -328,175 +499,342 @@ largest difference of a single port.
      - FF largest difference
    * - ``pred``
      - setup
-     - 164.7
-     - 164.7
-     - -0.0
-     - 42.4
-     - 42.4
+     - 199.9
+     - 199.9
      - +0.0
+     - 67.1
+     - 67.1
+     - -0.0
    * - ``pred``
      - hold
-     - 226.7
-     - 226.7
-     - -0.0
-     - 148.5
-     - 148.5
+     - 214.6
+     - 214.6
+     - +0.0
+     - 149.7
+     - 149.7
      - +0.0
    * - ``pred``
      - clock to output
-     - 703.4
-     - 703.1
-     - +0.3
-     - 392.2
-     - 392.2
+     - 709.5
+     - 709.4
+     - +0.0
+     - 393.5
+     - 393.5
+     - +0.0
+   * - ``src``
+     - setup
+     - 157.9
+     - 157.9
+     - -0.0
+     - 44.8
+     - 44.8
+     - +0.0
+   * - ``src``
+     - hold
+     - 194.7
+     - 194.7
+     - -0.0
+     - 145.1
+     - 145.1
+     - +0.0
+   * - ``src``
+     - clock to output
+     - 618.9
+     - 618.6
+     - +0.2
+     - 356.2
+     - 356.1
      - +0.1
-   * - ``src``
-     - setup
-     - 162.9
-     - 162.9
-     - +0.0
-     - 45.5
-     - 45.5
-     - +0.0
-   * - ``src``
-     - hold
-     - 169.8
-     - 169.8
-     - +0.0
-     - 134.8
-     - 134.8
-     - +0.0
-   * - ``src``
-     - clock to output
-     - 654.2
-     - 653.5
-     - +0.6
-     - 371.2
-     - 370.9
-     - +0.3
    * - ``cmd``
      - setup
-     - 162.5
-     - 162.5
+     - 123.3
+     - 123.3
      - -0.0
-     - 36.0
-     - 36.0
+     - 28.8
+     - 28.8
      - +0.0
    * - ``cmd``
      - hold
-     - 164.1
-     - 164.1
-     - -0.0
-     - 132.1
-     - 132.1
+     - 178.2
+     - 178.2
+     - +0.0
+     - 140.9
+     - 140.9
      - +0.0
    * - ``cmd``
      - clock to output
-     - 700.6
-     - 700.8
-     - -0.2
-     - 395.8
-     - 395.6
+     - 680.5
+     - 680.4
+     - +0.1
+     - 381.7
+     - 381.6
      - +0.2
    * - ``res``
      - setup
-     - 82.1
-     - 82.1
-     - +0.0
-     - 2.2
-     - 2.2
+     - 101.8
+     - 101.8
+     - -0.0
+     - 9.0
+     - 9.0
      - +0.0
    * - ``res``
      - hold
-     - 158.3
-     - 158.3
+     - 213.2
+     - 213.2
      - +0.0
-     - 128.4
-     - 128.4
-     - -0.0
+     - 143.5
+     - 143.5
+     - +0.0
    * - ``res``
      - clock to output
-     - 657.7
-     - 657.4
-     - +0.4
-     - 369.3
-     - 369.0
+     - 580.8
+     - 580.7
+     - +0.5
+     - 330.0
+     - 329.7
      - +0.3
    * - ``axi``
      - setup
-     - 171.1
-     - 171.1
-     - +0.0
-     - 37.8
-     - 37.8
-     - +0.0
+     - 186.7
+     - 186.7
+     - -0.0
+     - 41.7
+     - 41.7
+     - -0.0
    * - ``axi``
      - hold
-     - 190.9
-     - 190.9
+     - 211.1
+     - 211.1
      - +0.0
-     - 141.6
-     - 141.6
+     - 146.9
+     - 147.0
      - +0.0
    * - ``axi``
      - clock to output
-     - 691.2
-     - 690.7
-     - +0.6
-     - 380.6
-     - 380.2
+     - 720.0
+     - 719.4
+     - +0.7
+     - 408.2
+     - 407.8
+     - +0.5
+   * - ``aclk_phase``
+     - clock to output
+     - 469.9
+     - 469.8
+     - +0.1
+     - 271.0
+     - 270.9
+     - +0.2
+   * - ``scan``
+     - setup
+     - -47.3
+     - -47.3
+     - -0.0
+     - -72.9
+     - -72.9
+     - -0.0
+   * - ``scan``
+     - hold
+     - 203.5
+     - 203.5
+     - +0.0
+     - 145.7
+     - 145.7
+     - +0.0
+   * - ``scan``
+     - clock to output
+     - 595.8
+     - 595.9
+     - +0.5
+     - 327.6
+     - 327.5
+     - +0.3
+
+.. list-table:: Functional views of run 22, 1.25 GHz, against the block (ps)
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - SS view
+     - SS block
+     - SS largest difference
+     - FF view
+     - FF block
+     - FF largest difference
+   * - ``pred``
+     - setup
+     - 17.6
+     - 17.5
+     - +0.0
+     - -19.8
+     - -19.8
+     - -0.0
+   * - ``pred``
+     - hold
+     - 205.9
+     - 205.9
+     - -0.0
+     - 147.1
+     - 147.1
+     - +0.0
+   * - ``pred``
+     - clock to output
+     - 596.9
+     - 596.8
+     - +0.1
+     - 347.2
+     - 346.9
+     - +0.2
+   * - ``src``
+     - setup
+     - -17.6
+     - -17.6
+     - -0.0
+     - -40.1
+     - -40.1
+     - -0.0
+   * - ``src``
+     - hold
+     - 208.2
+     - 208.2
+     - -0.0
+     - 151.1
+     - 151.1
+     - +0.0
+   * - ``src``
+     - clock to output
+     - 526.1
+     - 526.0
+     - +0.1
+     - 320.1
+     - 320.1
+     - +0.1
+   * - ``cmd``
+     - setup
+     - -27.2
+     - -27.2
+     - +0.0
+     - -47.0
+     - -47.0
+     - +0.0
+   * - ``cmd``
+     - hold
+     - 210.1
+     - 210.1
+     - +0.0
+     - 152.1
+     - 152.1
+     - +0.0
+   * - ``cmd``
+     - clock to output
+     - 529.3
+     - 529.1
+     - +0.2
+     - 322.8
+     - 322.4
+     - +0.3
+   * - ``res``
+     - setup
+     - -63.1
+     - -63.1
+     - +0.0
+     - -69.4
+     - -69.4
+     - -0.0
+   * - ``res``
+     - hold
+     - 226.2
+     - 226.2
+     - +0.0
+     - 158.5
+     - 158.5
+     - +0.0
+   * - ``res``
+     - clock to output
+     - 470.9
+     - 470.5
+     - +0.4
+     - 291.3
+     - 291.2
+     - +0.3
+   * - ``axi``
+     - setup
+     - 96.6
+     - 96.6
+     - +0.0
+     - -1.1
+     - -1.1
+     - +0.0
+   * - ``axi``
+     - hold
+     - 181.3
+     - 181.3
+     - -0.0
+     - 144.9
+     - 144.9
+     - -0.0
+   * - ``axi``
+     - clock to output
+     - 585.7
+     - 585.6
+     - +0.4
+     - 343.5
+     - 343.4
      - +0.4
    * - ``aclk_phase``
      - clock to output
-     - 455.8
-     - 455.3
-     - +0.5
-     - 266.1
-     - 265.9
+     - 460.5
+     - 460.2
+     - +0.3
+     - 272.4
+     - 272.2
      - +0.2
    * - ``scan``
      - setup
-     - -2.7
-     - -2.7
+     - -76.5
+     - -76.5
      - -0.0
-     - -57.6
-     - -57.7
+     - -71.6
+     - -71.6
      - +0.0
    * - ``scan``
      - hold
-     - 219.2
-     - 219.2
+     - 195.1
+     - 195.1
      - -0.0
-     - 146.8
-     - 146.9
+     - 146.4
+     - 146.4
      - +0.0
    * - ``scan``
      - clock to output
-     - 561.6
-     - 561.4
-     - +0.5
-     - 324.8
-     - 324.8
+     - 500.0
+     - 499.7
+     - +0.4
+     - 292.7
+     - 292.5
      - +0.3
 
 Clock to output is given late. Its early arcs, which the chip's hold checks
-at the outputs use, agree within 0.7 ps. The shift views of run 16 give the
-same arcs as the functional ones, port by port, and the report lists them.
+at the outputs use, agree within 0.8 ps on run 21 and within 0.5 ps on
+run 22. The shift views of both runs give the same worst arcs as the
+functional ones, group by group, and each report lists them.
 
 The model writer leaves out timing arcs from one output of a cell to
-another, such as a full adder's carry output to its sum output. The setup
-arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass through
-such arcs of the command queue's counters, came out 15.5 and 5.9 ps short
-at SS on run 16, and in the shift mode the hold arc of ``cmd_valid`` came
-out 12.9 ps above any check that the timer makes. The session that writes a view
-therefore moves each input's setup and hold tables so that their zero-slew
-entry equals the timer's own check at that corner, with on-chip variation
-and without clock uncertainty, and logs every move of 1 ps or more. The
-shape of each table over slew stays the writer's. The comparison above is
-then made in a separate timer session, on the hand-off netlist and SPEF
-with the standalone constraints, so it still fails on a wrong netlist,
-parasitics, corner or constraint, but for the moved input arcs it no
-longer tests the writer itself.
+another, such as a full adder's carry output to its sum output. On run 21
+the setup arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass
+through such arcs of the command queue's counters, came out 9.2 and 4.6 ps
+short at SS, and the setup arc of ``axi_bready`` came out 7.7 ps above the
+timer's check there. On run 22 no arc came out short. Its largest move was
+the hold arc of ``axi_bready``, 13.0 ps above the timer's check at SS, and
+in the shift mode the setup arc of ``cmd_valid`` came out 8.3 ps above the
+check at SS. The session that writes a view therefore moves each input's setup and hold
+tables so that their zero-slew entry equals the timer's own check at that
+corner, with on-chip variation and without clock uncertainty, and logs
+every move of 1 ps or more. The shape of each table over slew stays the
+writer's. The comparison above is then made in a separate timer session,
+on the hand-off netlist and SPEF with the standalone constraints, so it
+still fails on a wrong netlist, parasitics, corner or constraint, but for
+the moved input arcs it no longer tests the writer itself.
 
 Software sequence
 -----------------
@@ -523,7 +861,9 @@ banks keep up when a command is always waiting.
 
 Configuration is written between blocks. A write is applied at the next
 block boundary after it is accepted, and holds the next block until then.
-To apply new order hints or lambda from a chosen block on, software waits
-for the results of all earlier blocks, writes the registers, and then sends
-the block's command. STATUS shows whether a block is being scored, whether a
-command waits and how many results wait.
+The apply is made in a core cycle that ends on an ``axi_clk`` edge, and
+``axi_bvalid`` rises at that edge, so waiting for the edge does not delay
+the write response. To apply new order hints or lambda from a chosen block
+on, software waits for the results of all earlier blocks, writes the
+registers, and then sends the block's command. STATUS shows whether a block
+is being scored, whether a command waits and how many results wait.

@@ -8,7 +8,10 @@ unless the row says sign-off. Overflow counts global-route edges over the
 Area is the standard-cell area in um2 without fill. Runs 1 to 7 were made
 while the flow was written, from the working tree near the commits named.
 Run 8 and later are builds of the commit named, by ``make layout``, and
-runs 10 and later by ``make signoff`` in a fresh clone.
+runs 10 and later by ``make signoff`` in a fresh clone, but for runs 17 to
+20 and 23, which were made while the 1.25 GHz grade's flow was written.
+Runs 17 to 20, 22, 23 and 25 are of the 1.25 GHz grade, with setup at SS
+against 800 ps.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -188,6 +191,76 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,753
      - `Release run`_
+   * - 17
+     - near a4027c0
+     - 1.25 GHz, placement, synthesis and placement with 130 ps of setup uncertainty
+     - +104.2 (ideal clock)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 9,347
+     - `The 1.25 GHz grade`_
+   * - 18
+     - near a4027c0
+     - 1.25 GHz, routed, stopped in the hold ECO at -44.5 ps of functional setup
+     - +17.9 routed, -44.5 in the ECO
+     - n/a
+     - +7.0
+     - n/a
+     - 0
+     - n/a
+     - `The 1.25 GHz grade`_
+   * - 19
+     - near a4027c0
+     - 1.25 GHz, GDS, ECO guarded by functional setup, clk insertion 354.4 ps at SS
+     - +11.6 (sign-off +12.0)
+     - 0
+     - +7.1 (sign-off +7.0)
+     - n/a
+     - 0
+     - 9,785
+     - `The 1.25 GHz grade`_
+   * - 20
+     - 5785158
+     - 1.25 GHz, GDS, clock tree of BUFx16f and BUFx24, setup margin 40 ps
+     - +7.5 (sign-off +12.1)
+     - 0
+     - +8.0 (sign-off +6.8)
+     - n/a
+     - 0
+     - 9,847
+     - `The 1.25 GHz grade`_
+   * - 21
+     - a4027c0
+     - 1.0 GHz, ``make signoff`` in a fresh clone, after the RTL change; sign-off failed the exception reasons
+     - +20.4 (sign-off +26.2)
+     - 0
+     - +10.1 (sign-off +10.0)
+     - 15
+     - 0
+     - 9,604
+     - `Release 1.1`_
+   * - 22
+     - 5785158
+     - 1.25 GHz, ``make signoff-1250`` in a fresh clone; sign-off failed the exception reasons and the power run's clock
+     - +7.5 (sign-off +12.1)
+     - 0
+     - +8.0 (sign-off +6.8)
+     - 5
+     - 0
+     - 9,847
+     - `Release 1.1`_
+   * - 23
+     - e0dceed
+     - 1.25 GHz with the 1.0 GHz grade's pin places, stopped in the shift hold ECO at -4.7 ps
+     - +22.6 (route stage)
+     - 0
+     - -4.7 (shift, after the ECO round)
+     - n/a
+     - 0
+     - n/a
+     - `The 1.25 GHz grade`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -198,3 +271,5 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _Clock gate upsizing: 07_clock_gates.rst
 .. _Scan chains by clock leaf: 08_scan_order.rst
 .. _Release run: 09_release.rst
+.. _The 1.25 GHz grade: 10_grade_1250.rst
+.. _Release 1.1: 11_release_1_1.rst
