@@ -35,6 +35,12 @@ ENDPOINT_BOUND=200``)::
     bank channels and load paths             6     173.0  prediction_path.write_data[157] -> write_word[157]
     all                                   1515
 
+By port group, the ports' 210 endpoints were ``pred`` 28 (worst
++107.1 ps), ``src`` 15 (+121.7), ``cmd`` 50 (+111.9), ``res`` 101 (+111.7),
+``scan`` 15 (+116.5) and ``aclk_phase`` 1 (+163.1), and no AXI port was
+under 200 ps. ``src_valid`` into the command queue's wait register, which
+the plan expected to fail by about 100 ps (G3), had more than 121 ps here.
+
 The rate tables' class holds only configuration registers, because the
 paths into and out of the tables are now two-cycle paths (below), and no
 table endpoint is within 200 ps. At 1.0 GHz the plan counted 1,471 table
@@ -301,6 +307,10 @@ under 100 ps, by class::
     weights and sequencer                  110       9.2  cfg_ref_hint[33] -> weights.distance[4][5]
     bank channels and load paths            30       8.2  sequencer.walk[6] -> command_queue.head_command[7]
     all                                   3349
+
+By port group at the end: ``pred`` 58 (worst +19.5 ps), ``src`` 536
+(+13.9), ``cmd`` 117 (+20.2), ``res`` 101 (+7.5), ``scan`` 15 (+9.8), AXI 45
+(+50.8) and ``aclk_phase`` 1 (+68.6).
 
 Recovery swaps cells to RVT down to the smallest slack it starts from
 (+7.5 ps here), so most classes end near that figure. The rate tables'
