@@ -704,10 +704,11 @@ and the placed design, with scan flops, taps and repair buffers, holds
 51,769 cells. ``NUM_PIPES`` is 2, and the frozen RTL synthesizes to 46,093
 cells.
 
-The planned size stays about 52,000 cells. The sign-off limits carry a
-``cells`` entry of 104,000, twice the planned size, which is the ceiling of
-the size check and not a plan, because synthesis settings alone move the
-count by about half.
+The planned size stays about 52,000 cells. The sign-off limits of both
+grades carry a ``cells`` entry of 104,000, twice the planned size. The size
+check holds the synthesized netlist to at most 1.5 times that entry, and
+both grades' netlists (46,201 and 46,821 cells) are also within 1.5 times
+the planned 52,000, so the entry changes no verdict.
 
 Timing budget
 -------------
