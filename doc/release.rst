@@ -2,7 +2,7 @@ Irkut-CMS release 1.1
 =====================
 
 Release 1.1 of ``irkut_cms`` holds two speed grades of the same block, built
-from commit 031a2f1: the 1.0 GHz grade (sign-off configuration
+from commit f98eec7: the 1.0 GHz grade (sign-off configuration
 ``irkut_cms``) and the 1.25 GHz grade (``irkut_cms_1250``) for the chip's
 faster bin. Both come from the same RTL, floorplan, outline, pins and grid,
 and differ in the core clock period, the synthesis and layout settings of

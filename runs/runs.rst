@@ -8,8 +8,9 @@ unless the row says sign-off. Overflow counts global-route edges over the
 Area is the standard-cell area in um2 without fill. Runs 1 to 7 were made
 while the flow was written, from the working tree near the commits named.
 Run 8 and later are builds of the commit named, by ``make layout``, and
-runs 10 and later by ``make signoff`` in a fresh clone, but for runs 17 to
-20 and 23, which were made while the 1.25 GHz grade's flow was written.
+runs 10 and later by ``make signoff`` or ``make release`` in a fresh clone,
+but for runs 17 to 20 and 23, which were made while the 1.25 GHz grade's
+flow was written.
 Runs 17 to 20, 22, 23 and 25 are of the 1.25 GHz grade, with setup at SS
 against 800 ps.
 
@@ -261,6 +262,26 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - n/a
      - `The 1.25 GHz grade`_
+   * - 24
+     - f98eec7
+     - 1.0 GHz, ``make release`` in a fresh clone, release 1.1, SIGNOFF PASS
+     - +20.4 (sign-off +26.2)
+     - 0
+     - +10.1 (sign-off +10.0)
+     - 15
+     - 0
+     - 9,604
+     - `Release 1.1`_
+   * - 25
+     - f98eec7
+     - 1.25 GHz, ``make release-1250`` in a fresh clone, release 1.1, SIGNOFF PASS
+     - +7.5 (sign-off +12.1)
+     - 0
+     - +8.0 (sign-off +6.8)
+     - 5
+     - 0
+     - 9,847
+     - `Release 1.1`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
