@@ -43,6 +43,7 @@ include tools/tools.mk
 -include scripts/scan_shift.mk
 -include scripts/handoff.mk
 -include scripts/picture.mk
+-include scripts/footprint.mk
 
 # The layout's include names its own results; these are the places it is expected to leave them.
 PLACED_DEF ?= $(or $(FLOW_RESULTS),$(BUILD)/flow)/3_place.def
@@ -85,10 +86,10 @@ ci:
 	$(MAKE) model-test
 	$(MAKE) synth
 	$(MAKE) place
-	$(MAKE) flow-check
+	$(MAKE) flow-check footprint-floorplan footprint-faults
 	$(MAKE) equivalence
 	$(MAKE) early
-	$(MAKE) synth place flow-check equivalence early GRADE=1250
+	$(MAKE) synth place flow-check footprint-floorplan equivalence early GRADE=1250
 
 # four-state reset run of the RTL
 .PHONY: x-reset

@@ -53,35 +53,45 @@ tapcell -distance $::env(TAP_DISTANCE) \
 
 source $::env(FLOW_DIR)/power.tcl
 
-# pins by port group
-# A grade that shares another grade's pins takes their places as they are.
-if {[info exists ::env(PIN_PLACEMENT)] && $::env(PIN_PLACEMENT) ne ""} {
-  source $::env(PIN_PLACEMENT)
-} else {
-  set groups {
-    pred {pred_*}
-    source {src_* cmd_*}
-    result {res_*}
-    axi {axi_* rst_n aresetn aclk_phase}
-    scan {scan_*}
+# pins from the committed map, at its sizes
+# Every signal port takes its edge, layer, centre and shape from the map, so
+# the footprint is the same in every grade and rebuild.
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set placed {}
+set map [open $::env(PIN_MAP)]
+foreach line [split [read $map] \n] {
+  if {$line eq "" || [string match "#*" $line] || [string match "port\t*" $line]} {
+    continue
   }
-  place_pin -pin_name clk -layer M5 -location $clock_pin_location -force_to_die_boundary
-  set grouped [list clk]
-  foreach {group patterns} $groups {
-    lassign [dict get $pin_regions $group] edge low high
-    set ports [get_ports $patterns]
-    set_io_pin_constraint -pin_names $ports -region $edge:$low-$high
-    foreach port $ports {
-      lappend grouped [get_name $port]
-    }
+  lassign [split $line \t] name group edge layer_name centre width depth
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "floorplan: the pin map names $name, which the netlist lacks"
   }
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $grouped} {
-      error "floorplan: port [$bterm getName] belongs to no pin group"
-    }
+  set centre [expr {round($centre * $units)}]
+  set half [expr {round($width * $units) / 2}]
+  set depth [expr {round($depth * $units)}]
+  switch $edge {
+    west  { set box [list [$die xMin] [expr {$centre - $half}] [expr {[$die xMin] + $depth}] [expr {$centre + $half}]] }
+    east  { set box [list [expr {[$die xMax] - $depth}] [expr {$centre - $half}] [$die xMax] [expr {$centre + $half}]] }
+    south { set box [list [expr {$centre - $half}] [$die yMin] [expr {$centre + $half}] [expr {[$die yMin] + $depth}]] }
+    north { set box [list [expr {$centre - $half}] [expr {[$die yMax] - $depth}] [expr {$centre + $half}] [$die yMax]] }
+    default { error "floorplan: pin $name on edge $edge" }
   }
-  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2
+  set pin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $pin [$tech findLayer $layer_name] {*}$box
+  $pin setPlacementStatus FIRM
+  lappend placed $name
 }
+close $map
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $placed} {
+    error "floorplan: port [$bterm getName] is not in the pin map"
+  }
+}
+puts "floorplan: [llength $placed] pins from $::env(PIN_MAP)"
 
 # results
 write_db $::env(RESULTS)/2_floorplan.odb

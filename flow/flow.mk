@@ -15,6 +15,7 @@ export CLOCK_LAYERS ?= M4-M7
 
 # floorplan
 FLOORPLAN_NETLIST ?= $(SYNTH_NETLIST)
+PIN_MAP ?= $(FLOW_DIR)/pin_map.tsv
 CORE_UTILIZATION ?= 0.47
 CORE_ASPECT ?= 1.2
 
@@ -111,9 +112,9 @@ $(FLOW_RESULTS)/floorplan_plan.tcl: $(FLOORPLAN_NETLIST) $(FLOW_DIR)/floorplan.p
 		--core-sites $(CORE_SITES) --core-rows $(CORE_ROWS) --tcl $@ --report $(FLOW_RESULTS)/floorplan_size.rpt
 	cat $(FLOW_RESULTS)/floorplan_size.rpt
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOORPLAN_NETLIST) \
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/floorplan_plan.tcl $(FLOORPLAN_NETLIST) $(PIN_MAP) \
 		$(addprefix $(FLOW_DIR)/,run.tcl floorplan.tcl libraries.tcl power.tcl scan_swap.tcl)
-	NETLIST=$(FLOORPLAN_NETLIST) FLOOR_PLAN=$(FLOW_RESULTS)/floorplan_plan.tcl RESULTS=$(FLOW_RESULTS) \
+	NETLIST=$(FLOORPLAN_NETLIST) FLOOR_PLAN=$(FLOW_RESULTS)/floorplan_plan.tcl PIN_MAP=$(PIN_MAP) RESULTS=$(FLOW_RESULTS) \
 		STAGE=$(FLOW_DIR)/floorplan.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/2_floorplan.log 2>&1 \
 		|| { tail -30 $(FLOW_RESULTS)/2_floorplan.log; exit 1; }
 	$(PYTHON) scripts/vt_mix.py --def $(FLOW_RESULTS)/2_floorplan.def --stage floorplan > $(FLOW_RESULTS)/2_floorplan.vt_mix \

@@ -33,6 +33,8 @@ handoff: layout $(HANDOFF_VIEWS) $(HANDOFF_REPORT)
 	$(or $(PYTHON),python3) scripts/check_handoff.py --top $(TOP) --rtl rtl/$(TOP).sv --die $(HANDOFF_DIE) \
 		--lef $(HANDOFF_DIR)/$(TOP).lef --netlist $(HANDOFF_DIR)/$(TOP).v --gds $(HANDOFF_DIR)/$(TOP).gds \
 		--liberty $(HANDOFF_TIMING)
+	$(FOOTPRINT_CHECK) --def $(HANDOFF_RESULTS)/2_floorplan.def $(or $(FINAL_DEF),$(HANDOFF_RESULTS)/6_final.def) \
+		--lef $(HANDOFF_DIR)/$(TOP).lef
 
 # copies
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)

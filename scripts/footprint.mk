@@ -1,0 +1,43 @@
+FOOTPRINT_DIR := $(BUILD)/footprint
+FOOTPRINT_RESULTS = $(or $(FLOW_RESULTS),$(BUILD)/flow)
+FOOTPRINT_MAP := flow/pin_map.tsv
+FOOTPRINT_DIE = $(or $(HANDOFF_DIE),278.37 232.20)
+FOOTPRINT_CHECK = $(or $(PYTHON),python3) scripts/check_footprint.py --map $(FOOTPRINT_MAP) --die $(FOOTPRINT_DIE)
+
+# the two grades' abstracts, which must be equal but for the cell name
+FOOTPRINT_GRADE_LEFS := build/handoff/$(TOP).lef build/1250/handoff/$(TOP).lef
+
+.PHONY: pin-map footprint-floorplan footprint-final footprint-grades footprint-faults
+
+# The committed map must be what its script writes from the RTL's port list.
+pin-map: rtl/$(TOP).sv flow/pin_map.py
+	mkdir -p $(FOOTPRINT_DIR)
+	$(or $(PYTHON),python3) flow/pin_map.py --rtl rtl/$(TOP).sv --out $(FOOTPRINT_DIR)/pin_map.tsv
+	cmp $(FOOTPRINT_DIR)/pin_map.tsv $(FOOTPRINT_MAP)
+
+footprint-floorplan: $(FOOTPRINT_RESULTS)/2_floorplan.def pin-map
+	$(FOOTPRINT_CHECK) --def $<
+
+footprint-final: $(FOOTPRINT_RESULTS)/2_floorplan.def $(FINAL_DEF) pin-map
+	$(FOOTPRINT_CHECK) --def $(FOOTPRINT_RESULTS)/2_floorplan.def $(FINAL_DEF)
+
+footprint-grades:
+	$(FOOTPRINT_CHECK) --lef $(FOOTPRINT_GRADE_LEFS)
+
+# Each check is seen to fail once: the map's script on a port list with one
+# port left out, and the footprint check on a map with one pin moved.
+footprint-faults: $(FOOTPRINT_RESULTS)/2_floorplan.def
+	rm -rf $(FOOTPRINT_DIR)/faults
+	mkdir -p $(FOOTPRINT_DIR)/faults/rtl $(FOOTPRINT_DIR)/faults/flow
+	cp rtl/$(TOP).sv $(FOOTPRINT_DIR)/faults/rtl
+	cp $(FOOTPRINT_MAP) $(FOOTPRINT_DIR)/faults/flow
+	patch -s -d $(FOOTPRINT_DIR)/faults -p1 < tests/cases/port_left_out.patch
+	patch -s -d $(FOOTPRINT_DIR)/faults -p1 < tests/cases/pin_moved.patch
+	! $(or $(PYTHON),python3) flow/pin_map.py --rtl $(FOOTPRINT_DIR)/faults/rtl/$(TOP).sv \
+		--out $(FOOTPRINT_DIR)/faults/pin_map.tsv > $(FOOTPRINT_DIR)/faults/pin_map.log
+	cat $(FOOTPRINT_DIR)/faults/pin_map.log
+	grep -q "group axi has 108 pins" $(FOOTPRINT_DIR)/faults/pin_map.log
+	! $(or $(PYTHON),python3) scripts/check_footprint.py --map $(FOOTPRINT_DIR)/faults/flow/pin_map.tsv \
+		--die $(FOOTPRINT_DIE) --def $< > $(FOOTPRINT_DIR)/faults/footprint.log
+	cat $(FOOTPRINT_DIR)/faults/footprint.log
+	grep -q "^FAIL placed pins.*src_data\[7\]" $(FOOTPRINT_DIR)/faults/footprint.log
