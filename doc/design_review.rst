@@ -4,7 +4,10 @@ Irkut-CMS design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. R1 to R15 are the findings of that review
 and S1 to S6 the cases of a second reading. G1 to G5 are the findings of a
-review of the 1.25 GHz grade's budgets, made before its first synthesis. Every fix below is in the
+review of the 1.25 GHz grade's budgets, made before its first synthesis.
+P1 to P4 are the findings of a review of the fixed footprint of release 1.2,
+and Q1 and Q2 those of a review of the rebuilt result queue, made before its
+RTL was written. Every fix below is in the
 Irkut-CMS specification or the Irkut-CMS interface document. Bench runs are
 named by their ``+test`` value and layout runs by their number in the run
 table. Every test and run named here exists and passes on the current
@@ -234,3 +237,63 @@ design.
      - The grade keeps the 1.0 GHz outline, and its utilization is reported
        and not held to 47%.
      - the grade's floorplan and scan check (``make flow-check-1250``)
+   * - P1
+     - Ordering ``src_data`` by the source bank's write-data pins, which run
+       from bit 0 at y = 203.86 um to bit 255 at 216.10 um on the mirrored
+       bank's east face, would put bit 255 at the west end of the north edge,
+       the reverse of every other bus, although the bus reaches the bank only
+       through three registers.
+     - serious
+     - Every bus is in plain bit order along its edge, ``src_data``
+       included.
+     - the footprint check's map order (``make footprint-floorplan``), and
+       placed timing of the ``src`` port group in both grades
+   * - P2
+     - The region table counted 326 north pins and 111 south AXI pins, where
+       the port list has 330 and 109.
+     - minor
+     - The table is corrected, and the map's script counts the ports from
+       the RTL and stops on a port that no group or two groups take.
+     - ``make footprint-faults``: the script stops on a port list with
+       ``aclk_phase`` left out
+   * - P3
+     - The placer drew M7 pins 70 nm deep where the abstract that it copied
+       had 69 nm, so a check against a map at the minimum-area depth would
+       fail by 1 nm on every M7 pin.
+     - minor
+     - The map gives each pin its width and depth on the 1 nm grid, and the
+       floorplan creates each pin at exactly that size.
+     - the footprint check on both grades' floorplans, final DEFs and
+       hand-off abstracts
+   * - P4
+     - A plain register at a handshake pin breaks valid/ready. A registered
+       ``res_ready`` keeps ``res_valid`` high one cycle longer with the same
+       word, and a registered input valid lets the load path take a third
+       word.
+     - minor
+     - A register at a handshake pin is a full two-entry skid buffer, and a
+       plain register goes only on a data bit whose valid is registered with
+       it.
+     - the released testbench, unchanged, on any port so changed (no port
+       needed one in release 1.2)
+   * - Q1
+     - With one read pointer selecting the result word, the pointer drives
+       about 52 loads through a buffer tree, then the multiplexer and the
+       port buffer. At 1.25 GHz that takes about 240 ps of the 252 ps left
+       inside the block after uncertainty and OCV, so the ``res_data``
+       outputs fail at placement with its extra margin.
+     - serious
+     - The read pointer is kept in six equal registers, one for each byte of
+       ``res_data``, and ``res_valid`` is taken from either valid bit, since
+       the head entry is valid whenever any entry is.
+     - the queue's assertions that the copies agree and that the head is
+       valid, in every bench run, and the ``res_data`` output paths at SS in
+       both grades' sign-off
+   * - Q2
+     - After the only word is taken, the read pointer names an entry that was
+       never written, so ``res_data`` is unknown while ``res_valid`` is low,
+       where the old queue kept showing the last word.
+     - minor
+     - ``res_data`` is specified only while ``res_valid`` is high, and is not
+       a control output of the four-state reset run.
+     - the released testbench, unchanged, and the four-state reset run

@@ -196,6 +196,8 @@ Result
 
 ``res_data[39:0]`` is the cost of the winning candidate and
 ``res_data[47:40]`` its index. Results leave in command order, one a block.
+``res_data`` is defined only while ``res_valid`` is high, and can change or
+be unknown in any other cycle.
 
 Candidates
 ----------

@@ -327,6 +327,21 @@ outnumber the blocks in flight, so that every block that has started has a
 place for its result. Back pressure on ``res_ready`` therefore stops the
 walk at a block boundary and never inside the pipeline.
 
+The result queue holds its two entries in fixed registers, each behind its
+own clock gate. A push loads the entry named by the write pointer, and the
+word at ``res_data`` is selected from the two entries by the read pointer,
+which a transfer advances. ``res_ready`` therefore reaches only the read
+pointer and the two valid bits, and never the 48 data registers, whose
+window between setup at SS and hold at FF was narrower than one delay cell
+at 1.25 GHz when they were loaded through a shift multiplexer. The read
+pointer is kept in six equal registers, each selecting one byte of
+``res_data``, so that no buffer tree stands between a pointer and its
+multiplexers on the output path. ``res_valid`` is high while either entry
+is valid, since the head entry is valid whenever any entry is. Assertions in
+the queue hold that the copies agree, that the head entry is valid whenever
+an entry is, and that a push meets a full queue only in a cycle with a
+transfer.
+
 Configuration apply
 -------------------
 
