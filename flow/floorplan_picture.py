@@ -1,6 +1,7 @@
 import argparse
 import re
 import sys
+from collections import Counter, defaultdict
 
 import klayout.db as db
 import klayout.lay as lay
@@ -27,8 +28,10 @@ UNITS = [
 # cells that belong to no unit, by the names that the flow gives them, and whether they are drawn
 NO_UNIT = [
     ("tap cells", r"(TAP_|PHY_EDGE_)", False),
+    ("fill cells", r"FILLER_", False),
+    ("clock tree", r"(clkbuf_|clkload|macro_clock_buffer_)", True),
     ("port buffers", r"(input|output)\d+$", True),
-    ("repair buffers", r"(rebuffer|load_slew|split|wire|max_length|hold)\d+$", True),
+    ("repair buffers", r"(rebuffer|load_slew|split|wire|max_length|hold|eco_hold_)\d+$", True),
 ]
 
 NO_UNIT_COLOUR = 0xC8C8C8
@@ -41,8 +44,10 @@ TEXT_COLOUR = "#202020"
 def read_lefs(paths):
     sizes = {}
     blocks = set()
+    outputs = defaultdict(set)
     macro = None
     site = None
+    pin = None
     for path in paths:
         with open(path) as lef:
             for line in lef:
@@ -52,6 +57,11 @@ def read_lefs(paths):
                 if words[0] == "MACRO":
                     macro = words[1]
                     site = None
+                    pin = None
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                    outputs[macro].add(pin)
                 elif words[0] == "SITE" and len(words) == 2 and macro is None:
                     site = words[1]
                 elif words[0] == "END" and len(words) == 2 and words[1] in (macro, site):
@@ -61,7 +71,7 @@ def read_lefs(paths):
                     sizes[macro or site] = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and macro and words[1] == "BLOCK":
                     blocks.add(macro)
-    return sizes, blocks
+    return sizes, blocks, outputs
 
 
 def def_statements(path, section):
@@ -115,6 +125,53 @@ def read_def(path):
     return header, rows, components
 
 
+def read_nets(path, outputs, masters):
+    fanin = defaultdict(set)
+    fanout = defaultdict(set)
+    for words in def_statements(path, "NETS"):
+        if words[0] != "-":
+            continue
+        end = words.index("+") if "+" in words else len(words)
+        drivers = []
+        loads = []
+        for i in range(2, end - 3):
+            if words[i] != "(" or words[i + 3] != ")" or words[i + 1] in ("PIN", "*"):
+                continue
+            cell = words[i + 1].replace("\\", "")
+            if cell not in masters:
+                sys.exit(f"floorplan_picture: net {words[1]} names an unknown component {cell}")
+            if words[i + 2] in outputs[masters[cell]]:
+                drivers.append(cell)
+            else:
+                loads.append(cell)
+        for load in loads:
+            fanin[load].update(drivers)
+        for driver in drivers:
+            fanout[driver].update(loads)
+    return fanin, fanout
+
+
+def nearest_unit(cell, neighbours, unit_of, transparent):
+    found = Counter()
+    visited = {cell}
+    frontier = [cell]
+    while frontier:
+        following = []
+        for current in frontier:
+            for other in neighbours.get(current, ()):
+                if other in visited:
+                    continue
+                visited.add(other)
+                if other in unit_of:
+                    found[unit_of[other]] += 1
+                elif other in transparent:
+                    following.append(other)
+        frontier = following
+    if not found:
+        return None
+    return max(found, key=lambda unit: (found[unit], -unit))
+
+
 def text(shapes, string, x, y, size, halign=db.HAlign.HAlignLeft, valign=db.VAlign.VAlignCenter):
     label = db.DText(string, db.DTrans(db.DVector(x, y)))
     label.size = size
@@ -133,7 +190,7 @@ def main():
                         help="percent of the logic cells that may match no unit")
     args = parser.parse_args()
 
-    sizes, blocks = read_lefs(args.lef)
+    sizes, blocks, outputs = read_lefs(args.lef)
     header, rows, components = read_def(args.design)
     units = header["units"]
 
@@ -153,6 +210,8 @@ def main():
     unit_count = [0] * len(UNITS)
     no_unit_count = [0] * len(NO_UNIT)
     unassigned = []
+    unit_of = {}
+    transparent = set()
     macros = []
     for name, master, x, y, orient in components:
         if master not in sizes:
@@ -162,11 +221,14 @@ def main():
             width, height = height, width
         box = db.Box(x, y, x + width, y + height)
 
+        unit = next((index for index, pattern in enumerate(unit_patterns) if pattern.match(name)), None)
+        if unit is not None:
+            unit_of[name] = unit
+
         if master in blocks:
             macros.append((name, box))
             continue
 
-        unit = next((index for index, pattern in enumerate(unit_patterns) if pattern.match(name)), None)
         if unit is not None:
             unit_count[unit] += 1
             top.shapes(unit_layers[unit]).insert(box)
@@ -175,10 +237,34 @@ def main():
         kind = next((index for index, pattern in enumerate(no_unit_patterns) if pattern.match(name)), None)
         if kind is not None:
             no_unit_count[kind] += 1
+            transparent.add(name)
+            if NO_UNIT[kind][2]:
+                top.shapes(no_unit_layer).insert(box)
         else:
-            unassigned.append(name)
-        if kind is None or NO_UNIT[kind][2]:
-            top.shapes(no_unit_layer).insert(box)
+            unassigned.append((name, box))
+
+    # top-level cells by their connections
+    # synthesis leaves the inverters on flop QN outputs and some glue between units at the top level.
+    # such a cell takes the unit that drives it, else that of its loads, looking through buffers and
+    # other top-level cells. the unit with the most cells wins, and a tie goes to the one listed first.
+    by_connection = 0
+    if unassigned:
+        masters = {name: master for name, master, *_ in components}
+        fanin, fanout = read_nets(args.design, outputs, masters)
+        transparent.update(name for name, _ in unassigned)
+        leftover = []
+        for name, box in unassigned:
+            unit = nearest_unit(name, fanin, unit_of, transparent)
+            if unit is None:
+                unit = nearest_unit(name, fanout, unit_of, transparent)
+            if unit is None:
+                leftover.append(name)
+                top.shapes(no_unit_layer).insert(box)
+                continue
+            by_connection += 1
+            unit_count[unit] += 1
+            top.shapes(unit_layers[unit]).insert(box)
+        unassigned = leftover
 
     logic_cells = sum(unit_count) + len(unassigned)
     print(f"{'unit':<28}{'cells':>8}")
@@ -190,7 +276,7 @@ def main():
     print(f"{'macros':<28}{len(macros):>8}")
     share = 100.0 * len(unassigned) / max(logic_cells, 1)
     print(f"floorplan_picture: {sum(unit_count)} of {logic_cells} logic cells have a unit, "
-          f"{len(unassigned)} ({share:.2f}%) have none")
+          f"{by_connection} of them by connection, and {len(unassigned)} ({share:.2f}%) have none")
     shown = sorted({re.sub(r"\d+", "N", name.split(".")[0]) for name in unassigned})
     if shown:
         print("floorplan_picture: unassigned names look like " + ", ".join(shown[:10]))
@@ -230,7 +316,7 @@ def main():
     size = 4.6
     entries = [([unit], layer) for (unit, _, _), layer in zip(UNITS, unit_layers)]
     entries.append((["port and repair buffers", "and top-level glue"], no_unit_layer))
-    lines = [line for label, _ in entries for line in label] + ["tap cells not drawn"]
+    lines = [line for label, _ in entries for line in label] + ["tap and fill cells not drawn"]
     y = die_um.center().y + pitch * (len(lines) - 1) / 2
     for label, layer in entries:
         top.shapes(layer).insert(db.DBox(legend_x, y - 2.5, legend_x + 5.0, y + 2.5))

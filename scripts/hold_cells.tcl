@@ -17,37 +17,102 @@ proc net_driver {net} {
   return {}
 }
 
-# the input side of a run of hold cells: a port, an SRAM or a register
-proc start_class {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
+# registers, latches and clock gates, which all have a clock input
+set sequential [dict create]
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] eq "CLOCK" && [$mterm getIoType] eq "INPUT"} {
+        dict set sequential [$master getName] 1
       }
     }
-    if {$net eq ""} {
-      return register
-    }
-    if {[llength [$net getBTerms]]} {
-      return port
-    }
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return register
-    }
-    set inst [$driver getInst]
-    if {[[$inst getMaster] isBlock]} {
-      return sram
-    }
-    if {[string match input* [$inst getName]]} {
-      return port
-    }
-    if {![is_hold_cell $inst]} {
-      return register
+  }
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
     }
   }
-  error "hold cells: a run of more than 64 hold cells at [$inst getName]"
+  return $nets
+}
+
+# start points behind a net
+# every net is walked once for all hold cells. a net met again while its own cone is still open
+# adds nothing, which ends the walk on a combinational loop.
+set net_starts [dict create]
+proc starts_of {net} {
+  global net_starts sequential
+  set pending [list $net]
+  set open [dict create]
+  while {[llength $pending]} {
+    set current [lindex $pending end]
+    if {[dict exists $net_starts $current]} {
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+
+    set starts {}
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] ne "OUTPUT"} {
+        set starts port
+      }
+    }
+    set driver [net_driver $current]
+    if {$starts ne "" || $driver eq ""} {
+      dict set net_starts $current $starts
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set net_starts $current sram
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+    if {[dict exists $sequential [$master getName]]} {
+      dict set net_starts $current register
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+
+    if {[dict exists $open $current]} {
+      foreach input [input_nets $inst] {
+        if {[dict exists $net_starts $input]} {
+          lappend starts {*}[dict get $net_starts $input]
+        }
+      }
+      dict set net_starts $current [lsort -unique $starts]
+      set pending [lrange $pending 0 end-1]
+      continue
+    }
+    dict set open $current 1
+    foreach input [input_nets $inst] {
+      if {![dict exists $net_starts $input] && ![dict exists $open $input]} {
+        lappend pending $input
+      }
+    }
+  }
+  return [dict get $net_starts $net]
+}
+
+# the input side, from the start of the path
+proc start_class {inst} {
+  set starts {}
+  foreach net [input_nets $inst] {
+    lappend starts {*}[starts_of $net]
+  }
+  # port if any start is a port, else SRAM if any start is an SRAM, else register
+  foreach class {port sram} {
+    if {$class in $starts} {
+      return $class
+    }
+  }
+  return register
 }
 
 # the load side: scan input, SRAM pin, port or register

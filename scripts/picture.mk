@@ -5,8 +5,8 @@ FLOORPLAN_PICTURE_LEFS = $(foreach flavour,R L SL,$(FLOORPLAN_PICTURE_LEF_DIR)/a
 
 .PHONY: floorplan-picture
 
-# placed cells coloured by unit, for the README
-floorplan-picture: $(FLOORPLAN_PICTURE_RESULTS)/3_place.def flow/floorplan_picture.py
+# cells of the final layout coloured by unit, for the README
+floorplan-picture: $(FLOORPLAN_PICTURE_RESULTS)/6_final.def flow/floorplan_picture.py
 	mkdir -p doc/images
 	$(or $(PYTHON),python3) flow/floorplan_picture.py --def $< --lef $(FLOORPLAN_PICTURE_LEFS) \
 		--out doc/images/floorplan.png
