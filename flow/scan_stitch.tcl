@@ -1,6 +1,39 @@
 # SI of each flop takes QN of the one before; every SDFH inverts, so a
 # chain of n flops shifts out its bits inverted when n is odd
 set block [ord::get_db_block]
+
+# the tie-low that drove a scan output in the RTL, with the buffer that
+# synthesis put after it, loses its last load when the chain takes the port
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]]} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  foreach inst $drivers {
+    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+      error "scan: [$inst getName] would be left without a load"
+    }
+  }
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+}
 set chain_file [open $::env(RESULTS)/scan_chains.txt r]
 set stitched 0
 while {[gets $chain_file line] >= 0} {
@@ -18,21 +51,7 @@ while {[gets $chain_file line] >= 0} {
     set old [$port getNet]
     if {$old ne "NULL"} {
       $port disconnect
-      set loads 0
-      set ties {}
-      foreach iterm [$old getITerms] {
-        if {[$iterm isInputSignal]} {
-          incr loads
-        } elseif {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-          lappend ties [$iterm getInst]
-        }
-      }
-      if {$loads == 0 && [llength [$old getBTerms]] == 0} {
-        foreach tie $ties {
-          odb::dbInst_destroy $tie
-        }
-        odb::dbNet_destroy $old
-      }
+      remove_unloaded $old
     }
     $port connect $previous
     if {$count != $length} {
