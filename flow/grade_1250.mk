@@ -18,3 +18,9 @@ export SETUP_MARGIN := 40
 # without them the latest register is reached 10 ps sooner (345 ps at SS at
 # the tree stage, against the limit of 350).
 export CTS_BUFFER_SIZES := 16f 24
+
+# Leaves and trunk stages are held to a 50 ps slew. With the 70 ps of the
+# 1.0 GHz grade the builder strung long, slow stages on the fixed pins'
+# placement (up to 51 ps a stage) and the registers were reached at up to
+# 351.4 ps at SS; at 50 ps the latest register is reached at 338.6 ps.
+export CTS_MAX_SLEW := 50

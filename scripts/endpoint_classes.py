@@ -92,6 +92,20 @@ def main():
         worst_text = f"{worst:9.1f}" if worst is not None else f"{'-':>9s}"
         print(f"{name:32s} {number:9d} {worst_text}  {path}")
     print(f"{'all':32s} {total:9d}")
+
+    # port endpoints by the group of the port at either end
+    groups = {}
+    for row in rows:
+        slack = float(row["slack_ps"])
+        if slack >= args.bound or classify(row) != "ports":
+            continue
+        port = row["start"] if row["start_master"] == "port" else row["end"]
+        group = "aclk_phase" if port == "aclk_phase" else port.split("_")[0]
+        entry = groups.setdefault(group, [0, slack])
+        entry[0] += 1
+        entry[1] = min(entry[1], slack)
+    print("ports by group: " + (", ".join(f"{group} {number} ({worst:+.1f})"
+                                          for group, (number, worst) in sorted(groups.items())) or "none"))
     return 0
 
 
