@@ -8,9 +8,9 @@ interface document, and its design in the Irkut-CMS specification. These
 notes give what the chip must provide round the block.
 
 The block is built in two speed grades from the same RTL, floorplan,
-outline and power grid. Both hand off a module ``irkut_cms`` with the same
-ports. They differ in their clocks, in the exact places of their signal
-pins and in the figures below.
+outline, pins and power grid. Both hand off a module ``irkut_cms`` with the
+same ports and the same footprint, and they differ only in their clocks and
+in the figures below.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -26,13 +26,13 @@ pins and in the figures below.
      - 1,000
      - 500 MHz
      - ``build/handoff/``
-     - run 21
+     - run 30
    * - 1.25 GHz
      - ``irkut_cms_1250``
      - 800
      - 625 MHz
      - ``build/1250/handoff/``
-     - run 22
+     - run 31
 
 Scan shift runs at 100 MHz in both grades.
 
@@ -44,11 +44,11 @@ arrives from the motion-compensation neighbour. The chip delivers it there
 and balances its neighbours' trees to the block's insertion delay. Inside,
 the tree may add at most 350 ps to ``clk`` sinks and 420 ps to the sinks
 behind the AXI clock divider, with at most 80 ps of skew, at every corner
-and in both grades. The trees of run 21 and run 22, measured from the
+and in both grades. The trees of run 30 and run 31, measured from the
 ``clk`` pin on the extracted final database without on-chip variation, are
 as follows.
 
-.. list-table:: Clock tree of runs 21 and 22 (ps, limit in brackets)
+.. list-table:: Clock tree of runs 30 and 31 (ps, limit in brackets)
    :header-rows: 1
 
    * - Grade
@@ -59,44 +59,44 @@ as follows.
      - ``axi_clk`` skew
    * - 1.0 GHz
      - SS
-     - 343.4 (350)
-     - 65.4 (80)
-     - 329.6 (420)
-     - 3.7 (80)
+     - 340.4 (350)
+     - 40.9 (80)
+     - 319.6 (420)
+     - 5.6 (80)
    * - 1.0 GHz
      - TT
-     - 261.3 (350)
-     - 47.6 (80)
-     - 248.4 (420)
-     - 3.2 (80)
+     - 257.8 (350)
+     - 28.2 (80)
+     - 245.4 (420)
+     - 4.8 (80)
    * - 1.0 GHz
      - FF
-     - 215.2 (350)
-     - 38.0 (80)
-     - 202.4 (420)
-     - 3.0 (80)
+     - 213.3 (350)
+     - 25.7 (80)
+     - 203.7 (420)
+     - 4.7 (80)
    * - 1.25 GHz
      - SS
-     - 328.2 (350)
-     - 42.9 (80)
-     - 316.8 (420)
-     - 8.5 (80)
+     - 338.6 (350)
+     - 29.8 (80)
+     - 331.5 (420)
+     - 13.0 (80)
    * - 1.25 GHz
      - TT
-     - 253.8 (350)
-     - 34.2 (80)
-     - 245.8 (420)
-     - 7.6 (80)
+     - 263.2 (350)
+     - 25.9 (80)
+     - 256.9 (420)
+     - 10.9 (80)
    * - 1.25 GHz
      - FF
-     - 212.4 (350)
-     - 30.1 (80)
-     - 205.3 (420)
-     - 6.9 (80)
+     - 221.3 (350)
+     - 24.0 (80)
+     - 215.2 (420)
+     - 10.2 (80)
 
-In both grades ``clk`` reaches 15,392 sinks and ``axi_clk`` 102. The
-earliest ``clk`` sinks are the SRAM macros (278.0 ps at SS and 177.2 ps at
-FF on run 21, 285.3 ps and 182.4 ps on run 22).
+In both grades ``clk`` reaches 15,399 sinks and ``axi_clk`` 102. The SRAM
+macros are reached at 309.7 to 322.5 ps at SS on run 30 and at 308.8 ps and
+later on run 31, within the registers' spread.
 
 The block makes its AXI clock itself, 500 MHz in the 1.0 GHz grade and
 625 MHz in the 1.25 GHz grade, and the chip has no second clock for it. The
@@ -208,23 +208,44 @@ result port on the east edge. The AXI port, ``aclk_phase``, the resets and
 the scan ports are on the south edge. The exact ranges and layers are given
 in the Irkut-CMS specification, section Floorplan.
 
-Every signal pin other than ``clk`` is placed within its group's range in
-each build, so its exact position and layer are read from the LEF of the
-build that the chip takes. The LEFs of runs 21 and 22 place ``clk`` and six
-other pins at the same points, and the other 769 of the 776 signal pins at
-different points or on different layers, each on the same edge in both.
+Footprint
+~~~~~~~~~
+
+From release 1.2 the footprint is fixed: the outline, every signal pin's
+edge, layer, position and shape, the obstructions and the supply pins are
+the same in both grades and stay unchanged in every later release. The
+grades' LEFs are equal line for line, with the same cell name
+``irkut_cms``. Every signal pin is taken from the pin map
+``flow/pin_map.tsv``, which has a row for each of the 776 pins. Its columns
+are the port, its group, the edge, the layer, the pin's centre along the
+edge (x on the north and south edges, y on the west and east edges, in um
+from the die's lower left corner), its width along the edge and its depth
+into the die. A pin's shape is the rectangle of that width and depth whose
+outer side lies on the die edge. For example, ``clk`` is the M5 rectangle
+from (3.072, 0) to (3.096, 0.084), and ``res_data[0]`` the M4 rectangle from
+(278.286, 89.952) to (278.370, 89.976).
+
+Each bus runs in bit order, lowest index first, from south to north on the
+west and east edges and from west to east on the north and south edges, so
+the chip can reach it without crossing its own wires. The rule that writes
+the map, and the capacity of each span, are given in the Irkut-CMS
+specification, section Pin map.
+
+Neighbouring pins on one layer are at least 0.192 um apart on M5 and M7
+(the north edge) and 0.384 um on M4 and M6 (the west edge).
 
 The block routes signals on M1 to M7 and its power grid on M8 and M9, so the
-chip routes nothing over it. Its LEF obstructs every layer over the outline
-except the pins.
+chip routes nothing over it. Its LEF obstructs M1 to M9 over the whole
+outline, so the chip reaches each signal pin from outside the outline on
+the pin's own layer.
 
 Power
 -----
 
 VDD and VSS are pins on the block's M9 straps, and the chip grid connects to
 them there. The straps run north to south over the full height of 232.20 um.
-The figures below are read from the LEFs of runs 21 and 22, which give the
-two supply pins identically.
+The figures below are read from the LEFs of runs 30 and 31, which are
+equal.
 
 .. list-table:: Supply pins on M9
    :header-rows: 1
@@ -245,9 +266,7 @@ two supply pins identically.
 The specification's limit on static IR drop, 3% per rail or 21 mV at the
 0.7 V supply, holds from the supply source to every cell, and the chip's
 grid up to the M9 pins takes what the block leaves of it, since the two
-drops add. Run 22 could not compute the drop of the 1.25 GHz grade, so its
-figure comes from a later power and IR sign-off of the same routed database,
-with the workload at its 0.8 ns clock.
+drops add.
 
 .. list-table:: Static IR drop inside the block and the chip's share
    :header-rows: 1
@@ -258,12 +277,12 @@ with the workload at its 0.8 ns clock.
      - Share of the limit
      - Chip's grid may drop
    * - 1.0 GHz
-     - sign-off of run 21
+     - sign-off of run 27
      - 3.57 mV (0.51%)
      - 17%
      - 17.4 mV (2.49%)
    * - 1.25 GHz
-     - database of run 22, measured apart
+     - sign-off of run 29
      - 4.44 mV (0.63%)
      - 21%
      - 16.6 mV (2.37%)
@@ -386,7 +405,7 @@ lacks, and on an unconstrained endpoint. Sign-off extracts its own
 parasitics and picks a reference register at each corner alone, so its
 slack differs by a few ps.
 
-.. list-table:: Standalone constraints of runs 21 and 22, worst slack (ps)
+.. list-table:: Standalone constraints of runs 30 and 31, worst slack (ps)
    :header-rows: 1
 
    * - Grade
@@ -400,58 +419,58 @@ slack differs by a few ps.
      - func
      - SS
      - 20.4
+     - 27.7
      - 26.2
-     - 26.2
-     - 26.4
+     - 27.8
    * - 1.0 GHz
      - func
      - FF
-     - 253.6
-     - 10.1
-     - 256.0
-     - 10.0
+     - 263.9
+     - 10.9
+     - 267.9
+     - 10.7
    * - 1.0 GHz
      - shift
      - SS
-     - 425.2
-     - 26.2
-     - 425.2
-     - 26.4
+     - 376.2
+     - 27.7
+     - 382.8
+     - 27.8
    * - 1.0 GHz
      - shift
      - FF
-     - 462.2
-     - 10.1
-     - 462.3
-     - 10.0
+     - 443.4
+     - 10.9
+     - 445.9
+     - 10.7
    * - 1.25 GHz
      - func
      - SS
-     - 7.5
-     - 25.2
-     - 12.1
-     - 24.8
+     - 16.9
+     - 29.2
+     - 20.0
+     - 28.3
    * - 1.25 GHz
      - func
      - FF
-     - 132.4
-     - 6.6
-     - 132.5
-     - 6.8
+     - 137.7
+     - 10.4
+     - 139.1
+     - 10.4
    * - 1.25 GHz
      - shift
      - SS
-     - 421.1
-     - 25.2
-     - 422.3
-     - 24.8
+     - 395.1
+     - 29.2
+     - 392.7
+     - 28.3
    * - 1.25 GHz
      - shift
      - FF
-     - 462.8
-     - 6.5
-     - 463.3
-     - 7.2
+     - 452.4
+     - 10.6
+     - 451.5
+     - 10.4
 
 Every session of both runs found no unconstrained endpoint and no unmatched
 object.
@@ -486,7 +505,7 @@ port by port and fails on any difference over 5 ps, or on an arc that only
 one side has. The tables give the worst arc over each group's ports, and the
 largest difference of a single port, for each grade.
 
-.. list-table:: Functional views of run 21, 1.0 GHz, against the block (ps)
+.. list-table:: Functional views of run 30, 1.0 GHz, against the block (ps)
    :header-rows: 1
 
    * - Group
@@ -499,335 +518,337 @@ largest difference of a single port, for each grade.
      - FF largest difference
    * - ``pred``
      - setup
-     - 199.9
-     - 199.9
-     - +0.0
-     - 67.1
-     - 67.1
+     - 183.4
+     - 183.4
+     - -0.0
+     - 67.9
+     - 67.9
      - -0.0
    * - ``pred``
      - hold
-     - 214.6
-     - 214.6
+     - 235.9
+     - 235.9
      - +0.0
-     - 149.7
-     - 149.7
+     - 159.2
+     - 159.3
      - +0.0
    * - ``pred``
      - clock to output
-     - 709.5
-     - 709.4
-     - +0.0
-     - 393.5
-     - 393.5
-     - +0.0
-   * - ``src``
-     - setup
-     - 157.9
-     - 157.9
-     - -0.0
-     - 44.8
-     - 44.8
-     - +0.0
-   * - ``src``
-     - hold
-     - 194.7
-     - 194.7
-     - -0.0
-     - 145.1
-     - 145.1
-     - +0.0
-   * - ``src``
-     - clock to output
-     - 618.9
-     - 618.6
-     - +0.2
-     - 356.2
-     - 356.1
+     - 674.7
+     - 674.9
+     - -0.1
+     - 384.9
+     - 384.8
      - +0.1
-   * - ``cmd``
+   * - ``src``
      - setup
-     - 123.3
-     - 123.3
+     - 156.7
+     - 156.7
      - -0.0
-     - 28.8
-     - 28.8
-     - +0.0
-   * - ``cmd``
+     - 43.5
+     - 43.5
+     - -0.0
+   * - ``src``
      - hold
-     - 178.2
-     - 178.2
-     - +0.0
-     - 140.9
-     - 140.9
-     - +0.0
-   * - ``cmd``
-     - clock to output
-     - 680.5
-     - 680.4
-     - +0.1
-     - 381.7
-     - 381.6
-     - +0.2
-   * - ``res``
-     - setup
-     - 101.8
-     - 101.8
+     - 195.7
+     - 195.7
      - -0.0
-     - 9.0
-     - 9.0
-     - +0.0
-   * - ``res``
-     - hold
-     - 213.2
-     - 213.2
-     - +0.0
-     - 143.5
-     - 143.5
-     - +0.0
-   * - ``res``
-     - clock to output
-     - 580.8
-     - 580.7
-     - +0.5
-     - 330.0
-     - 329.7
-     - +0.3
-   * - ``axi``
-     - setup
-     - 186.7
-     - 186.7
+     - 148.9
+     - 148.9
      - -0.0
-     - 41.7
-     - 41.7
-     - -0.0
-   * - ``axi``
-     - hold
-     - 211.1
-     - 211.1
-     - +0.0
-     - 146.9
-     - 147.0
-     - +0.0
-   * - ``axi``
+   * - ``src``
      - clock to output
-     - 720.0
-     - 719.4
+     - 688.1
+     - 687.4
      - +0.7
-     - 408.2
-     - 407.8
+     - 385.9
+     - 385.8
+     - +0.1
+   * - ``cmd``
+     - setup
+     - 80.8
+     - 80.8
+     - +0.0
+     - 13.2
+     - 13.2
+     - +0.0
+   * - ``cmd``
+     - hold
+     - 224.9
+     - 224.9
+     - -0.0
+     - 151.3
+     - 151.3
+     - +0.0
+   * - ``cmd``
+     - clock to output
+     - 625.4
+     - 625.3
+     - +0.1
+     - 363.4
+     - 363.4
+     - -0.0
+   * - ``res``
+     - setup
+     - 50.8
+     - 50.8
+     - -0.0
+     - -21.1
+     - -21.1
+     - +0.0
+   * - ``res``
+     - hold
+     - 193.6
+     - 193.6
+     - -0.0
+     - 145.2
+     - 145.2
+     - -0.0
+   * - ``res``
+     - clock to output
+     - 636.9
+     - 636.5
      - +0.5
+     - 372.4
+     - 372.0
+     - +0.4
+   * - ``axi``
+     - setup
+     - 68.2
+     - 68.2
+     - +0.0
+     - -8.7
+     - -8.7
+     - -0.0
+   * - ``axi``
+     - hold
+     - 202.9
+     - 202.9
+     - +0.0
+     - 152.0
+     - 152.0
+     - -0.0
+   * - ``axi``
+     - clock to output
+     - 636.5
+     - 636.5
+     - +0.4
+     - 364.7
+     - 364.6
+     - +0.4
    * - ``aclk_phase``
      - clock to output
-     - 469.9
-     - 469.8
+     - 477.1
+     - 477.2
+     - -0.1
+     - 275.5
+     - 275.3
      - +0.1
-     - 271.0
-     - 270.9
-     - +0.2
    * - ``scan``
      - setup
-     - -47.3
-     - -47.3
-     - -0.0
-     - -72.9
-     - -72.9
+     - -43.6
+     - -43.6
+     - +0.0
+     - -74.6
+     - -74.6
      - -0.0
    * - ``scan``
      - hold
-     - 203.5
-     - 203.5
+     - 231.4
+     - 231.4
      - +0.0
-     - 145.7
-     - 145.7
-     - +0.0
+     - 157.6
+     - 157.6
+     - -0.0
    * - ``scan``
-     - clock to output
-     - 595.8
-     - 595.9
-     - +0.5
-     - 327.6
-     - 327.5
-     - +0.3
-
-.. list-table:: Functional views of run 22, 1.25 GHz, against the block (ps)
-   :header-rows: 1
-
-   * - Group
-     - Arc
-     - SS view
-     - SS block
-     - SS largest difference
-     - FF view
-     - FF block
-     - FF largest difference
-   * - ``pred``
-     - setup
-     - 17.6
-     - 17.5
-     - +0.0
-     - -19.8
-     - -19.8
-     - -0.0
-   * - ``pred``
-     - hold
-     - 205.9
-     - 205.9
-     - -0.0
-     - 147.1
-     - 147.1
-     - +0.0
-   * - ``pred``
-     - clock to output
-     - 596.9
-     - 596.8
-     - +0.1
-     - 347.2
-     - 346.9
-     - +0.2
-   * - ``src``
-     - setup
-     - -17.6
-     - -17.6
-     - -0.0
-     - -40.1
-     - -40.1
-     - -0.0
-   * - ``src``
-     - hold
-     - 208.2
-     - 208.2
-     - -0.0
-     - 151.1
-     - 151.1
-     - +0.0
-   * - ``src``
-     - clock to output
-     - 526.1
-     - 526.0
-     - +0.1
-     - 320.1
-     - 320.1
-     - +0.1
-   * - ``cmd``
-     - setup
-     - -27.2
-     - -27.2
-     - +0.0
-     - -47.0
-     - -47.0
-     - +0.0
-   * - ``cmd``
-     - hold
-     - 210.1
-     - 210.1
-     - +0.0
-     - 152.1
-     - 152.1
-     - +0.0
-   * - ``cmd``
-     - clock to output
-     - 529.3
-     - 529.1
-     - +0.2
-     - 322.8
-     - 322.4
-     - +0.3
-   * - ``res``
-     - setup
-     - -63.1
-     - -63.1
-     - +0.0
-     - -69.4
-     - -69.4
-     - -0.0
-   * - ``res``
-     - hold
-     - 226.2
-     - 226.2
-     - +0.0
-     - 158.5
-     - 158.5
-     - +0.0
-   * - ``res``
-     - clock to output
-     - 470.9
-     - 470.5
-     - +0.4
-     - 291.3
-     - 291.2
-     - +0.3
-   * - ``axi``
-     - setup
-     - 96.6
-     - 96.6
-     - +0.0
-     - -1.1
-     - -1.1
-     - +0.0
-   * - ``axi``
-     - hold
-     - 181.3
-     - 181.3
-     - -0.0
-     - 144.9
-     - 144.9
-     - -0.0
-   * - ``axi``
      - clock to output
      - 585.7
-     - 585.6
+     - 585.2
+     - +0.5
+     - 327.0
+     - 326.8
+     - +0.3
+
+
+.. list-table:: Functional views of run 31, 1.25 GHz, against the block (ps)
+   :header-rows: 1
+
+   * - Group
+     - Arc
+     - SS view
+     - SS block
+     - SS largest difference
+     - FF view
+     - FF block
+     - FF largest difference
+   * - ``pred``
+     - setup
+     - 7.4
+     - 7.4
+     - +0.0
+     - -23.9
+     - -23.9
+     - -0.0
+   * - ``pred``
+     - hold
+     - 230.4
+     - 230.4
+     - +0.0
+     - 157.3
+     - 157.3
+     - +0.0
+   * - ``pred``
+     - clock to output
+     - 570.8
+     - 570.9
+     - -0.1
+     - 342.8
+     - 342.7
+     - +0.0
+   * - ``src``
+     - setup
+     - -38.5
+     - -38.5
+     - -0.0
+     - -59.2
+     - -59.2
+     - +0.0
+   * - ``src``
+     - hold
+     - 226.8
+     - 226.8
+     - -0.0
+     - 158.8
+     - 158.8
+     - +0.0
+   * - ``src``
+     - clock to output
+     - 538.9
+     - 538.8
+     - +0.0
+     - 324.6
+     - 324.6
+     - +0.0
+   * - ``cmd``
+     - setup
+     - -47.4
+     - -47.4
+     - -0.0
+     - -60.5
+     - -60.5
+     - +0.0
+   * - ``cmd``
+     - hold
+     - 229.0
+     - 229.0
+     - +0.0
+     - 159.7
+     - 159.7
+     - -0.0
+   * - ``cmd``
+     - clock to output
+     - 546.8
+     - 546.8
+     - +0.0
+     - 329.7
+     - 329.6
+     - +0.1
+   * - ``res``
+     - setup
+     - -104.0
+     - -104.0
+     - -0.0
+     - -87.8
+     - -87.8
+     - +0.0
+   * - ``res``
+     - hold
+     - 227.8
+     - 227.8
+     - +0.0
+     - 157.7
+     - 157.7
+     - -0.0
+   * - ``res``
+     - clock to output
+     - 513.5
+     - 513.5
+     - +0.3
+     - 304.2
+     - 304.0
+     - +0.3
+   * - ``axi``
+     - setup
+     - 96.7
+     - 96.6
+     - +0.0
+     - -7.2
+     - -7.2
+     - -0.0
+   * - ``axi``
+     - hold
+     - 195.6
+     - 195.6
+     - +0.0
+     - 154.1
+     - 154.1
+     - +0.0
+   * - ``axi``
+     - clock to output
+     - 600.0
+     - 599.8
      - +0.4
-     - 343.5
-     - 343.4
-     - +0.4
+     - 359.5
+     - 359.3
+     - +0.3
    * - ``aclk_phase``
      - clock to output
-     - 460.5
-     - 460.2
-     - +0.3
-     - 272.4
-     - 272.2
-     - +0.2
+     - 433.4
+     - 433.4
+     - +0.0
+     - 259.6
+     - 259.5
+     - +0.1
    * - ``scan``
      - setup
-     - -76.5
-     - -76.5
-     - -0.0
-     - -71.6
-     - -71.6
+     - -92.0
+     - -92.0
+     - +0.0
+     - -95.1
+     - -95.1
      - +0.0
    * - ``scan``
      - hold
-     - 195.1
-     - 195.1
-     - -0.0
-     - 146.4
-     - 146.4
+     - 218.9
+     - 218.9
+     - +0.0
+     - 164.6
+     - 164.6
      - +0.0
    * - ``scan``
      - clock to output
-     - 500.0
-     - 499.7
+     - 493.4
+     - 493.3
      - +0.4
-     - 292.7
-     - 292.5
+     - 295.5
+     - 295.5
      - +0.3
 
+
 Clock to output is given late. Its early arcs, which the chip's hold checks
-at the outputs use, agree within 0.8 ps on run 21 and within 0.5 ps on
-run 22. The shift views of both runs give the same worst arcs as the
+at the outputs use, agree within 0.5 ps on run 30 and within 0.4 ps on
+run 31. The shift views of both runs give the same worst arcs as the
 functional ones, group by group, and each report lists them.
 
 The model writer leaves out timing arcs from one output of a cell to
-another, such as a full adder's carry output to its sum output. On run 21
+another, such as a full adder's carry output to its sum output. On run 30
 the setup arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass
-through such arcs of the command queue's counters, came out 9.2 and 4.6 ps
-short at SS, and the setup arc of ``axi_bready`` came out 7.7 ps above the
-timer's check there. On run 22 no arc came out short. Its largest move was
-the hold arc of ``axi_bready``, 13.0 ps above the timer's check at SS, and
-in the shift mode the setup arc of ``cmd_valid`` came out 8.3 ps above the
-check at SS. The session that writes a view therefore moves each input's setup and hold
+through such arcs of the command queue's counters, came out 5.2 and 8.6 ps
+short at SS, and in the shift mode the hold arc of ``src_valid`` came out
+5.7 ps above the timer's check there. On run 31 no arc came out short. Its
+largest move was the hold arc of ``axi_bready``, 13.2 ps above the timer's
+check at SS, and in the shift mode the hold arc of ``cmd_valid`` came out
+15.0 ps above the check at SS. The session that writes a view therefore moves each input's setup and hold
 tables so that their zero-slew entry equals the timer's own check at that
 corner, with on-chip variation and without clock uncertainty, and logs
 every move of 1 ps or more. The shape of each table over slew stays the

@@ -1,37 +1,45 @@
-Irkut-CMS release 1.1
+Irkut-CMS release 1.2
 =====================
 
-Release 1.1 of ``irkut_cms`` holds two speed grades of the same block, built
-from commit f98eec7: the 1.0 GHz grade (sign-off configuration
-``irkut_cms``) and the 1.25 GHz grade (``irkut_cms_1250``) for the chip's
-faster bin. Both come from the same RTL, floorplan, outline, pins and grid,
-and differ in the core clock period, the synthesis and layout settings of
-``flow/grade_1250.mk``, and their layouts. Each grade was signed off by
-``make release`` and ``make release-1250`` in a fresh clone of that commit,
-runs 24 and 25, which rebuilt it from its sources to GDS, ran
-the project's own checks and the hand-off, and ran the sign-off command with
-the release bars, under which no item may be open and every figure must lie
-within 2% of ``runs/signoff.csv``. Both gave SIGNOFF PASS. The runs' record
-is ``runs/11_release_1_1.rst``.
+Release 1.2 of ``irkut_cms`` holds the 1.0 GHz grade (sign-off configuration
+``irkut_cms``) and the 1.25 GHz grade (``irkut_cms_1250``) with one fixed
+footprint. Both are built from commit 9c96e24 with the same RTL,
+floorplan, outline, pins and grid, and differ in the core clock period, the
+synthesis and layout settings of ``flow/grade_1250.mk``, and their layouts.
+Each grade was signed off by ``make release`` and ``make release-1250`` in
+one fresh clone of that commit, runs 30 and 31, which rebuilt it from its
+sources to GDS, ran the project's own checks and the hand-off, and ran the
+sign-off command with the release bars, under which no item may be open and
+every figure must lie within 2% of ``runs/signoff.csv``. Both gave SIGNOFF PASS. The
+runs' record is ``runs/12_release_1_2.rst``.
 
-Changes from release 1.0
+Changes from release 1.1
 ------------------------
 
-* A configuration write is applied only in a core cycle that ends on an
-  ``axi_clk`` edge, and ``axi_bvalid`` rises at that edge. The response
-  comes no later than in release 1.0. The paths into and out of the rate
-  tables are two-cycle paths, and an assertion checks the apply's phase.
-* The hold ECO places each delay cell at the load pin of the short path that
-  has the most functional setup slack, and hold repair keeps the setup
-  margin. The 1.0 GHz grade was rebuilt and signed off again with these
-  changes, so its layout and figures differ from release 1.0's.
-* The 1.25 GHz grade and its targets (``make TARGET-1250``).
+* Every signal pin moved once. In release 1.1 each grade's floorplan placed
+  its pins with the placer's pin assignment on its own netlist, within the
+  same edge regions, so 769 of the 776 pins differed between the grades'
+  LEFs and any rebuild could move them again. From this release every pin
+  stands where the committed pin map (``flow/pin_map.tsv``) puts it, on the
+  same edge and in the same region as before, with every bus in bit order.
+  The two grades' LEFs are equal, and the footprint stays unchanged in
+  every later release. A chip floorplan made for release 1.1 must take the
+  new pin places once (integration notes, section Footprint).
+* The result queue selects the result word from its two entries by a read
+  pointer, so ``res_ready`` reaches only the pointer and the valid bits.
+  ``res_data`` now passes a multiplexer after its registers, and is defined
+  only while ``res_valid`` is high. The interface's valid/ready behaviour,
+  the queue's two entries and its credit to the sequencer are unchanged.
+* The 1.25 GHz grade's clock tree holds its stages to a 50 ps slew.
+* The scan stitch removes the tie cells and buffers that drove the scan
+  outputs in the RTL, and the hold report counts a cell by the start of its
+  path.
 
 Targets
 -------
 
 The README's table gives every target against both grades, from the
-record runs 21 and 22, which the release runs repeat. The grades' main
+record runs 27 and 29, which the release runs repeat. The grades' main
 figures are these.
 
 .. list-table::
@@ -42,28 +50,28 @@ figures are these.
      - 1.25 GHz grade
    * - setup slack at SS, functional (sign-off)
      - +26.2 ps
-     - +12.1 ps
+     - +20.0 ps
    * - hold slack at FF, functional and shift (sign-off)
-     - +10.0 ps, +10.0 ps
-     - +6.8 ps, +7.2 ps
+     - +10.7 ps, +10.7 ps
+     - +10.4 ps, +10.4 ps
    * - clock insertion at SS, TT, FF
-     - 343.4, 261.3, 215.2 ps
-     - 328.2, 253.8, 212.4 ps
+     - 340.4, 257.8, 213.3 ps
+     - 338.6, 263.2, 221.3 ps
    * - clock skew at SS, TT, FF
-     - 65.4, 47.6, 38.0 ps
-     - 42.9, 34.2, 30.1 ps
+     - 40.9, 28.2, 25.7 ps
+     - 29.8, 25.9, 24.0 ps
    * - cells synthesized, routed
-     - 46,201, 56,891
-     - 46,821, 58,334
+     - 45,919, 57,751
+     - 47,112, 58,334
    * - RVT after recovery, largest SLVT share
-     - 96.2%, 1.70%
-     - 93.1%, 4.41%
+     - 96.3%, 2.81%
+     - 93.4%, 3.95%
    * - leakage at TT of the standard cells, before and after recovery
-     - 18.5, 14.1 uW
-     - 27.1, 19.7 uW
+     - 19.0, 14.5 uW
+     - 28.7, 19.6 uW
    * - workload power (sign-off, SRAMs estimated)
      - 91.6 mW
-     - 115.3 mW
+     - 116.0 mW
    * - static IR drop, worst rail (sign-off, estimate)
      - 0.51%
      - 0.63%
@@ -118,7 +126,7 @@ SRAM macros
 DRC
    The flow's ASAP7 KLayout deck ran on 135 of the die's 672 windows of
    10 um, drawn at random, and found no marker in the rules that it judges.
-   About 128,000 markers lie in 13 rules that stock ASAP7 blocks break too,
+   About 123,000 to 125,000 markers lie in 13 rules that stock ASAP7 blocks break too,
    and are not judged. The other 537 windows were not checked.
 
 LVS
@@ -168,31 +176,24 @@ Checks in CI
 Known limitations of the 1.0 GHz grade
 --------------------------------------
 
-Clock tree
-   ``clk``'s insertion at SS is 343.4 ps against the limit of 350 ps, with
-   65.4 ps of skew against 80 ps, both closer to their limits than in
-   release 1.0 (329.8 and 53.2 ps). The tree builder's placement of the
-   same buffers changed with the rebuilt placement.
+Hold cells at the SRAM inputs
+   The grade has 3,547 delay cells on paths into the SRAM macros, 1,676
+   more than in release 1.1, because its macros' clocks arrive later
+   against the registers on the rebuilt tree (309.7 to 322.5 ps at SS,
+   against 278.0 ps for the earliest in release 1.1). Hold is met with
+   +10.7 ps.
 
 Known limitations of the 1.25 GHz grade
 ---------------------------------------
 
 Setup and hold margins
-   Setup at SS has +12.1 ps and hold at FF +6.8 ps, the least of any
-   release. The port paths are the narrowest: their delays count from the
-   mean clock arrival, which shares no clock path with the capturing
-   register, so OCV on the insertion takes about 30 ps from both sides.
-   The hold ECO leaves an end short of its 20 ps port margin, never of
-   zero, where a delay cell would make a functional setup path fail.
+   Setup at SS has +20.0 ps and hold at FF +10.4 ps. The port paths are
+   the narrowest: their delays count from the mean clock arrival, which
+   shares no clock path with the capturing register, so OCV on the
+   insertion takes about 30 ps from both sides. The hold ECO leaves a few
+   port ends short of its 20 ps port margin, never of zero, where a delay
+   cell would make a functional setup path fail.
 
 Utilization
    The grade keeps the 1.0 GHz outline. Its floorplan utilization is
-   47.2% and is reported, not held to the starting 47%.
-
-Pins
-   The grade's pins are on the same edges and in the same groups as the
-   1.0 GHz grade's, but its floorplan places them on its own netlist, so
-   769 of the 776 signal pins stand elsewhere or on another layer. The two
-   grades are therefore not interchangeable in one chip floorplan. With the
-   1.0 GHz grade's pin places the grade's hold ECO ended at -4.7 ps on
-   ``res_ready`` into the result queue (run 23).
+   47.5% and is reported, not held to the starting 47%.

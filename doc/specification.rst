@@ -564,7 +564,7 @@ buffers. The area below the source bank holds the source register and the
 command queue.
 
 The units have no fences, so the placer arranges them in the band by their
-connections. The figure shows the placed design, with the standard cells
+connections. The figure shows the final layout, with the standard cells
 coloured by unit. The prediction input queue and the first write stage lie
 at the west end of the band, and the rate unit west of centre, beside the
 configuration registers and the AXI slave that write its tables. The select
@@ -581,10 +581,11 @@ on M5 to M7.
 
 .. figure:: images/floorplan.png
    :width: 100%
-   :alt: placed design, macros labelled by reference, standard cells coloured by unit
+   :alt: final layout, macros labelled by reference, standard cells coloured by unit
 
-   The placed design without routing, drawn by ``make floorplan-picture``
-   from the placement of run 13. Tap cells are not drawn.
+   The final 1.0 GHz layout of release 1.2 without its wiring, drawn by
+   the script of ``make floorplan-picture`` from the final DEF of run 30. Tap and fill
+   cells are not drawn.
 
 .. list-table::
    :header-rows: 1
@@ -614,9 +615,130 @@ on M5 to M7.
      - M5, M7
 
 Pins keep the kit's preferred directions, horizontal on the west and east
-edges and vertical on the north and south edges. The north gap between the
-source bank and LAST3 is 39.75 um wide, and its 330 pins lie at about
-0.12 um, which is 2.5 tracks of M5 before M7 is used.
+edges and vertical on the north and south edges.
+
+Pin map
+~~~~~~~
+
+From release 1.2 every signal pin stands where the committed pin map
+(``flow/pin_map.tsv``) puts it, in every grade and every build. The map has a
+row for each of the 776 signal pins with its edge, layer, centre along the
+edge, width and depth. ``flow/pin_map.py`` writes it from the port list of
+``rtl/irkut_cms.sv`` and stops when a port falls in no group or in two, or
+when a group's pin count differs from the table below. The floorplan creates
+each pin from the map at exactly its size and runs no pin assignment, so the
+pins no longer depend on a netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Span (um, die)
+     - Pins
+     - Layers
+     - Order along the edge
+   * - ``clk``
+     - south
+     - x = 3.084
+     - 1
+     - M5
+     - 
+   * - AXI
+     - south
+     - x 7.08 to 71.31
+     - 109
+     - M5, M7
+     - ``rst_n``, ``aresetn``, ``aclk_phase``, then the AW, W, B, AR and R
+       channels, each valid and ready before its buses
+   * - scan
+     - south
+     - x 163.81 to 242.04
+     - 17
+     - M5, M7
+     - ``scan_en``, ``scan_in``, ``scan_out``
+   * - prediction
+     - west
+     - y 87.08 to 145.12
+     - 269
+     - M4, M6
+     - ``pred_valid``, ``pred_ready``, ``pred_bank``, ``pred_cand``,
+       ``pred_word``, ``pred_data``
+   * - source and command
+     - north
+     - x 148.56 to 186.54
+     - 330
+     - M5, M7
+     - ``src_valid``, ``src_ready``, ``src_word``, ``src_data``,
+       ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+   * - result
+     - east
+     - y 87.08 to 145.12
+     - 50
+     - M4, M6
+     - ``res_valid``, ``res_ready``, ``res_data``
+
+The spans are those of release 1.1. Along the west and east edges the order
+runs from south to north, and along the north and south edges from west to
+east. Every bus is in bit order with its lowest index first, ``src_data``
+included, since it reaches the source bank only through three registers and
+the bank's pin order does not bind it. A group's pins are spread evenly
+over its span, and neighbours in order alternate between the group's two
+layers, the first on M4 or M5. Each centre is moved to the nearest routing
+track of its layer. A pin has its layer's minimum width (24 nm on M4 and M5,
+32 nm on M6 and M7) and the smallest depth on the 1 nm grid that meets the
+layer's minimum area: 84 nm on M4 and M5 and 69 nm on M6 and M7.
+
+.. list-table:: Capacity of the map's spans
+   :header-rows: 1
+
+   * - Span
+     - Tracks (first and second layer)
+     - Pins a layer
+     - Closest pins on a layer (tracks)
+     - Pins that fit with one free track between
+   * - west, prediction
+     - 1,209 M4, 906 M6
+     - 135, 134
+     - 8, 6
+     - 1,057
+   * - north, source and command
+     - 791 M5, 593 M7
+     - 165, 165
+     - 4, 3
+     - 691
+   * - east, result
+     - 1,209 M4, 906 M6
+     - 25, 25
+     - 48, 36
+     - 1,057
+   * - south, AXI
+     - 1,338 M5, 1,003 M7
+     - 55, 54
+     - 24, 18
+     - 1,170
+   * - south, scan
+     - 1,629 M5, 1,222 M7
+     - 9, 8
+     - 191, 143
+     - 1,425
+
+The north span is the densest. Its pins leave at least three free M5 tracks
+and two free M7 tracks between neighbours on a layer, where the map's script
+requires at least one. The sizes were first tried on one floorplan of the
+1.0 GHz grade, which routed with no violation (run 26), before the map was
+frozen.
+
+``scripts/check_footprint.py`` compares the map with a DEF or a hand-off LEF:
+every signal pin on its layer at its exact shape, no pin that the map lacks,
+the outline, and every bus in bit order along its edge. Given two LEFs it
+also requires them to be equal line for line but for the cell name, which
+covers the obstructions and the supply pins. CI runs it on the floorplans of
+both grades (``make footprint-floorplan``), and ``make handoff`` on the
+floorplan, the final DEF and the LEF of each grade. ``make footprint-grades``
+compares the two grades' LEFs once both are built. ``make footprint-faults``
+shows the map's script stopping on a port list with ``aclk_phase`` left out
+and the check failing on a map with ``src_data[7]`` moved by one track.
 
 Power grid
 ----------
@@ -866,7 +988,11 @@ tree's OCV and skew and the detailed routing take about that much back. The
 repair after the tree and after global routing keeps 40 ps of setup slack
 for the same reason. The grade's clock tree is built from BUFx16f and BUFx24
 alone, because with BUFx12 stages the path to the northeast banks came to
-354 ps at SS, over the insertion limit.
+354 ps at SS, over the insertion limit. Its stages are held to a 50 ps slew,
+where the 1.0 GHz grade takes 70 ps. On the placement with the fixed pins,
+70 ps let the builder string stages of up to 51 ps, and every register was
+reached between 335 and 351.4 ps at SS. At 50 ps the latest register is
+reached at 338.6 ps.
 
 Synthesis has no option that picks an adder's form and builds each sum for
 the clock it is given. At 0.8 ns with the margin it uses 3,467 full and half

@@ -11,8 +11,9 @@ Run 8 and later are builds of the commit named, by ``make layout``, and
 runs 10 and later by ``make signoff`` or ``make release`` in a fresh clone,
 but for runs 17 to 20 and 23, which were made while the 1.25 GHz grade's
 flow was written.
-Runs 17 to 20, 22, 23 and 25 are of the 1.25 GHz grade, with setup at SS
-against 800 ps.
+Runs 17 to 20, 22, 23, 25, 28, 29 and 31 are of the 1.25 GHz grade, with
+setup at SS against 800 ps. Run 26 was made at a commit of the working
+tree, to try the pin map before it was frozen.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -282,6 +283,66 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,847
      - `Release 1.1`_
+   * - 26
+     - d92d3b8
+     - 1.0 GHz, pins from the map, release 1.1 result queue, to routing
+     - +70.7
+     - 0
+     - +10.0
+     - 5
+     - 0
+     - 9,612
+     - `Release 1.2`_
+   * - 27
+     - 167d62f
+     - 1.0 GHz, ``make signoff`` in a fresh clone, SIGNOFF PASS
+     - +20.4 (sign-off +26.2)
+     - 0
+     - +10.9 (sign-off +10.7)
+     - 6
+     - 0
+     - 9,737
+     - `Release 1.2`_
+   * - 28
+     - 167d62f
+     - 1.25 GHz, ``make signoff-1250`` in a fresh clone, stopped at the clock check (351.4 ps)
+     - +16.9
+     - 0
+     - +10.1
+     - 2
+     - 0
+     - 9,764
+     - `Release 1.2`_
+   * - 29
+     - 008a6dd
+     - 1.25 GHz, ``make signoff-1250`` in a fresh clone, SIGNOFF PASS
+     - +16.8 (sign-off +20.0)
+     - 0
+     - +5.9 (sign-off +10.4)
+     - 1
+     - 0
+     - 9,870
+     - `Release 1.2`_
+   * - 30
+     - 9c96e24
+     - 1.0 GHz, ``make release`` in a fresh clone, release 1.2, SIGNOFF PASS
+     - +20.4 (sign-off +26.2)
+     - 0
+     - +10.9 (sign-off +10.7)
+     - 6
+     - 0
+     - 9,737
+     - `Release 1.2`_
+   * - 31
+     - 9c96e24
+     - 1.25 GHz, ``make release-1250`` in a fresh clone, release 1.2, SIGNOFF PASS
+     - +16.8 (sign-off +20.0)
+     - 0
+     - +5.9 (sign-off +10.4)
+     - 1
+     - 0
+     - 9,870
+     - `Release 1.2`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -294,3 +355,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _Release run: 09_release.rst
 .. _The 1.25 GHz grade: 10_grade_1250.rst
 .. _Release 1.1: 11_release_1_1.rst
+.. _Release 1.2: 12_release_1_2.rst
