@@ -227,9 +227,15 @@ from (3.072, 0) to (3.096, 0.084), and ``res_data[0]`` the M4 rectangle from
 
 Each bus runs in bit order, lowest index first, from south to north on the
 west and east edges and from west to east on the north and south edges, so
-the chip can reach it without crossing its own wires. The rule that writes
-the map, and the capacity of each span, are given in the Irkut-CMS
-specification, section Pin map.
+the chip can reach it without crossing its own wires. Within a group the
+pins are spread evenly, each on the routing track nearest its share of the
+span, and neighbours alternate between the group's two layers, so the
+table below gives each port's first and last pin and the map gives every
+pin. ``make pin-map`` checks that the map and this table are what the
+script writes from the RTL's port list. The rule that writes the map, and the capacity of
+each span, are given in the Irkut-CMS specification, section Pin map.
+
+.. include:: pin_table.rst
 
 Neighbouring pins on one layer are at least 0.192 um apart on M5 and M7
 (the north edge) and 0.384 um on M4 and M6 (the west edge).

@@ -9,11 +9,14 @@ FOOTPRINT_GRADE_LEFS := build/handoff/$(TOP).lef build/1250/handoff/$(TOP).lef
 
 .PHONY: pin-map footprint-floorplan footprint-final footprint-grades footprint-faults
 
-# The committed map must be what its script writes from the RTL's port list.
+# The committed map, and the integration notes' table of it, must be what
+# the script writes from the RTL's port list.
 pin-map: rtl/$(TOP).sv flow/pin_map.py
 	mkdir -p $(FOOTPRINT_DIR)
-	$(or $(PYTHON),python3) flow/pin_map.py --rtl rtl/$(TOP).sv --out $(FOOTPRINT_DIR)/pin_map.tsv
+	$(or $(PYTHON),python3) flow/pin_map.py --rtl rtl/$(TOP).sv --out $(FOOTPRINT_DIR)/pin_map.tsv \
+		--table $(FOOTPRINT_DIR)/pin_table.rst
 	cmp $(FOOTPRINT_DIR)/pin_map.tsv $(FOOTPRINT_MAP)
+	cmp $(FOOTPRINT_DIR)/pin_table.rst doc/pin_table.rst
 
 footprint-floorplan: $(FOOTPRINT_RESULTS)/2_floorplan.def pin-map
 	$(FOOTPRINT_CHECK) --def $<
