@@ -44,6 +44,7 @@ include tools/tools.mk
 -include scripts/handoff.mk
 -include scripts/picture.mk
 -include scripts/footprint.mk
+-include scripts/hold_correlation.mk
 
 # The layout's include names its own results; these are the places it is expected to leave them.
 PLACED_DEF ?= $(or $(FLOW_RESULTS),$(BUILD)/flow)/3_place.def

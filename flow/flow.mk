@@ -264,10 +264,11 @@ flow-check-final: $(FINAL_DEF) $(FLOW_RESULTS)/scan_chains_final.txt
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FINAL_DEF) \
 		--chains $(FLOW_RESULTS)/scan_chains_final.txt --settings $(FLOW_DIR)/flow.mk --lef-dir $(PLATFORM_DIR)/lef $(FLOW_CHECK_FLAGS)
 
-# hold and delay cells by the kind of path they pad
+# hold and delay cells by the kind of path they pad and the stage that inserted them
 .PHONY: hold-report
-hold-report: $(FINAL_ODB)
-	DESIGN=$(FINAL_ODB) REPORT=$(FLOW_RESULTS)/6_final_hold.rpt STAGE=scripts/hold_cells.tcl \
+hold-report: $(FINAL_ODB) $(FLOW_RESULTS)/4_cts.def $(FLOW_RESULTS)/5_route.def
+	DESIGN=$(FINAL_ODB) TREE_DEF=$(FLOW_RESULTS)/4_cts.def ROUTE_DEF=$(FLOW_RESULTS)/5_route.def \
+		REPORT=$(FLOW_RESULTS)/6_final_hold.rpt STAGE=scripts/hold_cells.tcl \
 		$(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/6_final_hold.log 2>&1 \
 		|| { tail -20 $(FLOW_RESULTS)/6_final_hold.log; exit 1; }
 	cat $(FLOW_RESULTS)/6_final_hold.rpt

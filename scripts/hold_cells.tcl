@@ -157,9 +157,44 @@ proc end_classes {inst} {
   return $classes
 }
 
-# Each hold cell gets one class, in this order of precedence.
-set counts [dict create scan 0 sram 0 port 0 register 0]
-set area [dict create scan 0 sram 0 port 0 register 0]
+# The stage that inserted a hold cell is the first of the tree, routing
+# and ECO databases that holds it as a hold cell.
+proc stage_cells {def} {
+  set cells [dict create]
+  set file [open $def]
+  set inside 0
+  while {[gets $file line] >= 0} {
+    if {[string match "COMPONENTS *" $line]} {
+      set inside 1
+    } elseif {[string match "END COMPONENTS*" $line]} {
+      break
+    } elseif {$inside && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line - name master]} {
+      if {[string match HB* $master] || [regexp {^(hold|eco_hold_)[0-9]} $name]} {
+        dict set cells [string map {\\ ""} $name] 1
+      }
+    }
+  }
+  close $file
+  if {!$inside} {
+    error "hold cells: no components in $def"
+  }
+  return $cells
+}
+set stages {tree routing eco}
+set stage_sets [dict create tree [stage_cells $::env(TREE_DEF)] routing [stage_cells $::env(ROUTE_DEF)]]
+
+# A padded path is classed by its end, a scan input, an SRAM input or an
+# output port, and otherwise by its start, an input port. The rest are the
+# registers'.
+set classes {scan sram port register}
+set counts [dict create]
+set area [dict create]
+foreach class $classes {
+  dict set area $class 0
+  foreach stage [concat $stages all] {
+    dict set counts $class,$stage 0
+  }
+}
 set total 0
 set total_area 0
 foreach inst [$block getInsts] {
@@ -173,26 +208,49 @@ foreach inst [$block getInsts] {
   if {![is_hold_cell $inst]} {
     continue
   }
-  set classes [concat [start_class $inst] [end_classes $inst]]
-  foreach class {scan sram port register} {
-    if {$class in $classes} {
-      dict incr counts $class
-      dict set area $class [expr {[dict get $area $class] + $cell_area}]
+  set ends [end_classes $inst]
+  if {"scan" in $ends} {
+    set class scan
+  } elseif {"sram" in $ends} {
+    set class sram
+  } elseif {"port" in $ends || [start_class $inst] eq "port"} {
+    set class port
+  } else {
+    set class register
+  }
+  set name [$inst getName]
+  set stage eco
+  foreach candidate {tree routing} {
+    if {[dict exists [dict get $stage_sets $candidate] $name]} {
+      set stage $candidate
       break
     }
   }
+  dict incr counts $class,$stage
+  dict incr counts $class,all
+  dict set area $class [expr {[dict get $area $class] + $cell_area}]
 }
 
 set report [open $::env(REPORT) w]
-puts $report [format "%-10s %8s %10s" class cells "area um2"]
+puts $report [format "%-10s %8s %10s %8s %8s %8s" class cells "area um2" tree routing ECO]
 set hold_total 0
 set hold_area 0
-foreach class {scan sram port register} {
+set stage_totals [dict create tree 0 routing 0 eco 0]
+foreach class $classes {
   set name [dict get {scan "scan link" sram "SRAM pins" port ports register "register"} $class]
-  puts $report [format "%-10s %8d %10.1f" $name [dict get $counts $class] [dict get $area $class]]
-  incr hold_total [dict get $counts $class]
+  set row [format "%-10s %8d %10.1f" $name [dict get $counts $class,all] [dict get $area $class]]
+  foreach stage $stages {
+    append row [format " %8d" [dict get $counts $class,$stage]]
+    dict incr stage_totals $stage [dict get $counts $class,$stage]
+  }
+  puts $report $row
+  incr hold_total [dict get $counts $class,all]
   set hold_area [expr {$hold_area + [dict get $area $class]}]
 }
-puts $report [format "%-10s %8d %10.1f" "all hold" $hold_total $hold_area]
+set row [format "%-10s %8d %10.1f" "all hold" $hold_total $hold_area]
+foreach stage $stages {
+  append row [format " %8d" [dict get $stage_totals $stage]]
+}
+puts $report $row
 puts $report [format "%-10s %8d %10.1f" "all cells" $total $total_area]
 close $report
