@@ -116,6 +116,17 @@ signoff:
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
+# Both grades with the release bars, side by side, and then their abstracts
+# against each other and against release 1.2's. A release is this one command.
+.PHONY: release-grades
+release-grades:
+	mkdir -p build
+	$(MAKE) release SIGNOFF_JOBS=6 > build/release.log 2>&1 & first=$$!; \
+	$(MAKE) release-1250 SIGNOFF_JOBS=6 > build/release_1250.log 2>&1 & second=$$!; \
+	status=0; wait $$first || status=1; wait $$second || status=1; \
+	tail -n 3 build/release.log build/release_1250.log; exit $$status
+	$(MAKE) footprint-grades
+
 # every target of the 1.25 GHz grade, as in make signoff-1250
 %-1250: FORCE
 	$(MAKE) $* GRADE=1250

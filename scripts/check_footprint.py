@@ -185,7 +185,7 @@ def check_lef_pair(check, first, second):
     for path in (first, second):
         name, text, _ = lef_macro(path)
         text = re.sub(rf"(?<![\w$]){re.escape(name)}(?![\w$])", "CELL", text)
-        normal.append(text.splitlines())
+        normal.append([line for line in text.splitlines() if not line.startswith("#")])
     faults = []
     for number, (line, other) in enumerate(zip(*normal), start=1):
         if line != other:
@@ -193,7 +193,7 @@ def check_lef_pair(check, first, second):
     if len(normal[0]) != len(normal[1]):
         faults.append(f"{len(normal[0])} lines against {len(normal[1])}")
     check.result(f"abstracts {first} and {second}", faults,
-                 f"equal line for line ({len(normal[0])} lines) but for the cell name: size, pins, obstructions, supplies")
+                 f"equal line for line ({len(normal[0])} lines) but for the cell name and comments: size, pins, obstructions, supplies")
 
 
 def main():

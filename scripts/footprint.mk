@@ -4,8 +4,12 @@ FOOTPRINT_MAP := flow/pin_map.tsv
 FOOTPRINT_DIE = $(or $(HANDOFF_DIE),278.37 232.20)
 FOOTPRINT_CHECK = $(or $(PYTHON),python3) scripts/check_footprint.py --map $(FOOTPRINT_MAP) --die $(FOOTPRINT_DIE)
 
-# the two grades' abstracts, which must be equal but for the cell name
-FOOTPRINT_GRADE_LEFS := build/handoff/$(TOP).lef build/1250/handoff/$(TOP).lef
+# The two grades' abstracts must be equal but for the cell name, and equal
+# to release 1.2's. tests/cases/release_1_2.lef is the 1.0 GHz grade's
+# abstract as make handoff wrote it at release 1.2's commit (9c96e24), less
+# its first line, the writer's version comment.
+FOOTPRINT_RELEASE_LEF := tests/cases/release_1_2.lef
+FOOTPRINT_GRADE_LEFS := build/handoff/$(TOP).lef build/1250/handoff/$(TOP).lef $(FOOTPRINT_RELEASE_LEF)
 
 .PHONY: pin-map footprint-floorplan footprint-final footprint-grades footprint-faults
 
@@ -28,7 +32,9 @@ footprint-grades:
 	$(FOOTPRINT_CHECK) --lef $(FOOTPRINT_GRADE_LEFS)
 
 # Each check is seen to fail once: the map's script on a port list with one
-# port left out, and the footprint check on a map with one pin moved.
+# port left out, the footprint check on a map with one pin moved, and the
+# comparison with release 1.2's abstract on a copy whose M1 obstruction ends
+# short of the die.
 footprint-faults: $(FOOTPRINT_RESULTS)/2_floorplan.def
 	rm -rf $(FOOTPRINT_DIR)/faults
 	mkdir -p $(FOOTPRINT_DIR)/faults/rtl $(FOOTPRINT_DIR)/faults/flow
@@ -44,3 +50,7 @@ footprint-faults: $(FOOTPRINT_RESULTS)/2_floorplan.def
 		--die $(FOOTPRINT_DIE) --def $< > $(FOOTPRINT_DIR)/faults/footprint.log
 	cat $(FOOTPRINT_DIR)/faults/footprint.log
 	grep -q "^FAIL placed pins.*src_data\[7\]" $(FOOTPRINT_DIR)/faults/footprint.log
+	sed '/^ *OBS/,/^ *END/{/LAYER M1 ;/{n;s/278.37/278.3/}}' $(FOOTPRINT_RELEASE_LEF) > $(FOOTPRINT_DIR)/faults/release.lef
+	! $(FOOTPRINT_CHECK) --lef $(FOOTPRINT_RELEASE_LEF) $(FOOTPRINT_DIR)/faults/release.lef > $(FOOTPRINT_DIR)/faults/release.log
+	cat $(FOOTPRINT_DIR)/faults/release.log
+	grep -q "^FAIL abstracts.*278.3 " $(FOOTPRINT_DIR)/faults/release.log
