@@ -5,10 +5,6 @@ read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICG*}
 
-# The SRAM inputs need 50 ps of hold at every corner, and the scan paths
-# between neighbouring flops need some too. The RVT delay cells give that
-# in fewer cells than buffers, so they are freed for hold repair.
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set block [ord::get_db_block]
 
 # The platform prices clock wire at 51 ohm/um, and the tree is routed on M5
@@ -55,74 +51,121 @@ if {$::env(CTS_HOOK) ne ""} {
 }
 clock_tree_synthesis {*}$cts_options
 
-# Each macro clock pin is hung on the ungated tree near the leaf buffer
-# nearest to it. The ungated tree is followed from the clk pin through
-# buffers alone.
-set leaf_nets {}
-set tree_nets [list $clock_net]
-while {[llength $tree_nets]} {
-  set net [lindex $tree_nets 0]
-  set tree_nets [lrange $tree_nets 1 end]
-  set driver {}
-  set register_pins 0
+# Every net of the ungated tree, followed from the clk pin through buffers
+# alone, may feed a macro's clock buffer.
+set tree_nets {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  lappend tree_nets $net
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[string match SDFH* [$master getName]]} {
-      incr register_pins
-    } elseif {[string match BUF* [$master getName]]} {
-      foreach output [[$iterm getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend tree_nets [$output getNet]
-        }
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
       }
     }
   }
-  if {$driver ne "" && $register_pins > 0} {
-    lappend leaf_nets [list $net $driver]
-  }
 }
 
-# Each macro gets a copy of that leaf buffer beside its pin edge. The copy is
-# fed from the leaf buffer's own input or from one level higher, whichever
-# brings the macro clock closer to the registers' earliest arrival, since an
-# early macro clock leaves more hold at its inputs.
-set macro_buffer_master [[ord::get_db] findMaster BUFx$::env(CTS_MACRO_BUFFER_SIZE)_ASAP7_75t_L]
+proc net_origin {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [lrange [$iterm getAvgXY] 1 2]
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  return [lrange [$bterm getFirstPinLocation] 1 2]
+}
+
+# Arrivals without derates: max at SS and min at FF, which are the corners
+# that this session loads.
+unset_timing_derate
 estimate_parasitics -placement
-set earliest {}
+set latest_slow 0
+set latest_fast 0
 foreach pin [all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {abs($arrival) > 1e6} {
+  set slow [get_property $pin arrival_max_rise]
+  set fast [get_property $pin arrival_min_rise]
+  if {abs($slow) > 1e6 || abs($fast) > 1e6} {
     continue
   }
-  if {$earliest eq "" || $arrival < $earliest} {
-    set earliest $arrival
+  set latest_slow [expr {max($latest_slow, $slow)}]
+  set latest_fast [expr {max($latest_fast, $fast)}]
+}
+set lead_bound [expr {$::env(CLOCK_SKEW_LIMIT) - $::env(MACRO_SKEW_RESERVE)}]
+puts [format "clock tree: latest register %.1f ps at SS, %.1f ps at FF; macros no earlier than %.1f and %.1f" \
+  $latest_slow $latest_fast [expr {$latest_slow - $lead_bound}] [expr {$latest_fast - $lead_bound}]]
+
+# A macro's hold is at FF, against the registers that launch its inputs,
+# so each macro clock aims a fixed lead ahead of the earliest of them at FF.
+# The skew over registers and macros bounds the lead at both corners, and
+# the clock pin's slew is held at SS, which bounds it at TT too.
+proc macro_score {macro_pin target} {
+  global latest_slow latest_fast lead_bound
+  set slow [get_property $macro_pin arrival_max_rise]
+  set fast [get_property $macro_pin arrival_min_rise]
+  set slew [get_property $macro_pin slew_max_rise]
+  set short [expr {max(0.0, $latest_slow - $lead_bound - $slow) + max(0.0, $latest_fast - $lead_bound - $fast)}]
+  set score [expr {abs($fast - $target) + 1000 * $short}]
+  if {$slew > $::env(MACRO_CLOCK_SLEW)} {
+    set score [expr {$score + 1000 + $slew}]
+  }
+  return [list $score $slow $fast $slew]
+}
+
+# Hangs the macro's buffer on a tree net, directly or through the second
+# buffer. The buffer on the tree net stands beside the net's driver, so that
+# the tree's own registers see one more input pin and no long wire: fed from
+# its far end, a leaf that also clocked bank 3's write registers put 7 ps on
+# the latest register at SS.
+proc hang {source stages} {
+  upvar buffer buffer delay delay buffer_input buffer_input delay_input delay_input delay_net delay_net \
+    buffer_x buffer_x buffer_y buffer_y
+  foreach input [list $buffer_input $delay_input] {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+  }
+  lassign [net_origin $source] source_x source_y
+  if {$stages == 1} {
+    $buffer_input connect $source
+    $buffer setLocation [expr {$source_x + 1000}] $source_y
+  } else {
+    $delay_input connect $source
+    $buffer_input connect $delay_net
+    $delay setLocation [expr {$source_x + 1000}] $source_y
+    $buffer setLocation $buffer_x $buffer_y
   }
 }
+
+set macro_buffer_master [[ord::get_db] findMaster BUFx$::env(CTS_MACRO_BUFFER_SIZE)_ASAP7_75t_L]
 set index 0
 foreach iterm $macro_clocks {
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set best {}
-  set best_distance {}
-  foreach entry $leaf_nets {
-    lassign $entry net driver
-    lassign [$driver getAvgXY] - x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set parent_net [[[$best getInst] findITerm A] getNet]
-  set sources [list $parent_net]
-  foreach source [$parent_net getITerms] {
-    if {[$source isOutputSignal] && [string match BUF* [[[$source getInst] getMaster] getName]]} {
-      lappend sources [[[$source getInst] findITerm A] getNet]
-    }
-  }
-
   set macro [$iterm getInst]
+  set macro_pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+  lassign [$iterm getAvgXY] - pin_x pin_y
+
+  set launch {}
+  foreach start [get_fanin -to [get_pins -of_objects [get_cells [$macro getName]] -filter "direction==input"] \
+      -startpoints_only] {
+    if {[get_property $start is_port] || ![get_property $start is_register_clock]} {
+      continue
+    }
+    set fast [get_property $start arrival_min_rise]
+    if {abs($fast) < 1e6 && ($launch eq "" || $fast < $launch)} {
+      set launch $fast
+    }
+  }
+  if {$launch eq ""} {
+    error "clock tree: no register launches into [$macro getName]"
+  }
+  set target [expr {$launch - $::env(MACRO_CLOCK_LEAD)}]
+
+  # buffer beside the macro's pin edge
   set macro_box [$macro getBBox]
   if {abs($pin_x - [$macro_box xMax]) < abs($pin_x - [$macro_box xMin])} {
     set x [expr {[$macro_box xMax] + 2000}]
@@ -134,20 +177,65 @@ foreach iterm $macro_clocks {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $iterm connect $net
+  set buffer_x $x
+  set buffer_y $pin_y
   $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
-  set chosen {}
-  foreach source $sources {
-    [$buffer findITerm A] connect $source
-    estimate_parasitics -placement
-    set error [expr {abs([get_property [get_pins [$macro getName]/[[$iterm getMTerm] getName]] arrival_max_rise] - $earliest)}]
-    if {$chosen eq "" || $error < $chosen_error} {
-      set chosen $source
-      set chosen_error $error
+  set buffer_input [$buffer findITerm A]
+
+  # A second buffer in front of the first fills the gaps between the tree's
+  # levels, where no net gives an arrival near the aim.
+  set delay [odb::dbInst_create $block $macro_buffer_master macro_clock_delay_$index]
+  set delay_net [odb::dbNet_create $block macro_clock_delay_$index]
+  $delay_net setSigType CLOCK
+  [$delay findITerm Y] connect $delay_net
+  $delay setLocation [expr {$x < [$macro_box xMin] ? $x - 2000 : $x + 2000}] $pin_y
+  $delay setPlacementStatus PLACED
+  set delay_input [$delay findITerm A]
+
+  # Every tree net within reach of the buffer is timed in place.
+  set candidates {}
+  foreach tree_net $tree_nets {
+    lassign [net_origin $tree_net] source_x source_y
+    if {abs($source_x - $x) + abs($source_y - $pin_y) <= $::env(MACRO_CLOCK_REACH) * 1000} {
+      lappend candidates $tree_net
     }
   }
-  [$buffer findITerm A] connect $chosen
-  puts "clock tree: [$macro getName] driven by [$buffer getName] from [$chosen getName], [format %.1f $chosen_error] ps from the earliest register"
+  if {[llength $candidates] == 0} {
+    error "clock tree: no tree net within reach of [$macro getName]"
+  }
+
+  set chosen {}
+  foreach source $candidates {
+    foreach stages {1 2} {
+      hang $source $stages
+      estimate_parasitics -placement
+      set result [macro_score $macro_pin $target]
+      puts [format "clock tree:   %s through %d gives %.1f ps at SS, %.1f ps at FF" [$source getName] $stages \
+        {*}[lrange $result 1 2]]
+      if {$chosen eq "" || [lindex $result 0] < [lindex $chosen_result 0]} {
+        set chosen [list $source $stages]
+        set chosen_result $result
+      }
+    }
+  }
+  lassign $chosen source stages
+  hang $source $stages
+  set clock_nets [list $net]
+  if {$stages == 1} {
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delay_net
+  } else {
+    lappend clock_nets $delay_net
+  }
+  if {[$source getNonDefaultRule] ne "NULL"} {
+    foreach clock_net $clock_nets {
+      $clock_net setNonDefaultRule [$source getNonDefaultRule]
+    }
+  }
+  lassign $chosen_result score slow fast slew
+  puts [format "clock tree: %s from %s through %d buffers, %.1f ps at SS, %.1f ps at FF, %.1f ps ahead of its earliest launch at FF (aim %s), slew %.1f ps at SS, %d nets tried" \
+    [$macro getName] [$source getName] $stages $slow $fast [expr {$launch - $fast}] $::env(MACRO_CLOCK_LEAD) $slew [llength $candidates]]
   incr index
 }
 global_connect
@@ -184,9 +272,15 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup repair is kept off the tree, which it would otherwise delay at the
 # capture registers of near misses, past the insertion limit.
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-# Hold repair keeps the setup margin too: without it, delay cells on the
-# shared part of a port's fanout took the setup slack of every other load.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+# Only ends that miss hold outright are repaired here, with no margin.
+# These are mostly port paths whose setup and hold windows are narrow, and
+# the setup repair after global routing then works around their cells. The
+# margins wait for the routed wires, since the placement estimate of the
+# clock tree reads about 25 ps slow at SS and padding here went to ends that
+# routing cleared.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_missed_only -hold_margin 0 -setup_margin $::env(SETUP_MARGIN)
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -1,13 +1,13 @@
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/5_eco.odb
+read_db $::env(RESULTS)/$::env(ECO_STAGE).odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS)/5_eco_setup.spef
+write_spef $::env(RESULTS)/$::env(ECO_STAGE)_setup.spef
 foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/5_eco_setup.spef
+  read_spef -corner $corner $::env(RESULTS)/$::env(ECO_STAGE)_setup.spef
 }
 
 # setup slack of the functional mode at every load pin that a delay cell could slow

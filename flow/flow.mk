@@ -48,13 +48,24 @@ export CTS_CLUSTER_SIZE ?= 96
 export CTS_CLUSTER_DIAMETER ?= 100
 export CTS_MAX_SKEW ?= 50
 export CTS_MACRO_BUFFER_SIZE ?= 12
+# Each macro's clock aims this far ahead of its earliest launching register
+# at FF, which clears its pins' hold, and no further ahead of the latest
+# register than the skew limit less the reserve, at SS and FF. The reserve
+# is the 10 ps that the skew keeps in hand and 25 ps for the placement
+# estimate, which read the SS skew over registers and macros 8 to 21 ps
+# short of the routed tree's. Every tree net within the reach of the
+# macro's buffer is tried.
+export MACRO_CLOCK_LEAD ?= 45
+export MACRO_SKEW_RESERVE ?= 35
+export MACRO_CLOCK_SLEW ?= 60
+export MACRO_CLOCK_REACH ?= 150
 export CTS_HOOK ?= $(wildcard tools/clock_tree_options.tcl)
 export HOLD_DELAY_CELLS ?= HB*xp67_ASAP7_75t_R
 export SETUP_MARGIN ?= 20
 export HOLD_MARGIN ?= 10
 CLOCK_INSERTION_LIMIT ?= 350
 DIVIDED_INSERTION_LIMIT ?= 420
-CLOCK_SKEW_LIMIT ?= 80
+export CLOCK_SKEW_LIMIT ?= 80
 
 # routing
 export ROUTING_ADJUSTMENT ?= 0.2
@@ -62,16 +73,26 @@ export FILL_CELLS ?= DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5
 
 # ECO and Vt recovery
 SHIFT_SDC ?= $(SDC_SHIFT)
-# Paths from ports get the wider hold margin, since their minimum input delay
-# counts from a reference register that sign-off's timer picks apart from ours.
+# The ECO's own hold margin, and each class's, which the specification
+# derives from the largest difference seen between the flow's hold slack
+# and the sign-off timer's. Paths from ports keep 10 ps more than the ECO's
+# own, since their minimum input delay counts from a reference register
+# that the sign-off timer picks apart from ours.
 export ECO_HOLD_MARGIN ?= 5
-export ECO_PORT_HOLD_MARGIN ?= 20
-export ECO_DELAY_CELL ?= HB1xp67_ASAP7_75t_R
-# the delay cell's largest delay at SS with what rerouting adds, and the
-# setup slack watched for it
-export ECO_DELAY_SETUP_COST ?= 50
+export ECO_SRAM_HOLD_MARGIN ?= 9
+export ECO_SCAN_HOLD_MARGIN ?= 6
+export ECO_REGISTER_HOLD_MARGIN ?= 6
+export ECO_PORT_HOLD_MARGIN ?= 16
+# Delay cells, with what each adds at FF under a light load and the setup
+# slack at SS that it needs: its delay there with what rerouting adds, and
+# about 20 ps in hand. At 40 ps for HB1xp67 the 1.25 GHz grade's source
+# path ended at +0.3 ps of setup. The setup slack watched for them follows.
+export ECO_DELAY_CELLS ?= HB1xp67_ASAP7_75t_R:13:50 HB2xp67_ASAP7_75t_R:20:65 \
+	HB3xp67_ASAP7_75t_R:28:80 HB4xp67_ASAP7_75t_R:36:100
 export ECO_SETUP_WATCH ?= 200
 export RECOVER_SETUP_MARGIN ?= $(SETUP_MARGIN)
+# the constraints' setup uncertainty, to which the recovery adds its margin
+export CLOCK_SETUP_UNCERTAINTY ?= 30
 export RECOVER_SLACK_BANDS ?= 300 200 150 100 75 50
 RVT_MIN_SHARE ?= 35
 
@@ -147,7 +168,7 @@ $(FLOW_RESULTS)/4_cts_timing_%.rpt: $(FLOW_RESULTS)/4_cts.odb $(FLOW_DIR)/timing
 
 # Any router violation fails the stage.
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FUNC_SDC) \
-		$(addprefix $(FLOW_DIR)/,run.tcl route.tcl libraries.tcl)
+		$(addprefix $(FLOW_DIR)/,run.tcl route.tcl hold_pad.tcl libraries.tcl)
 	CORNERS="$(REPAIR_CORNERS)" FUNC_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) \
 		STAGE=$(FLOW_DIR)/route.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/5_route.log 2>&1 \
 		|| { tail -30 $(FLOW_RESULTS)/5_route.log; exit 1; }
@@ -181,21 +202,28 @@ clock-check: $(FINAL_ODB)
 
 # One session a mode, shift first, so that the functional session times
 # the cells that the shift round added. Any router violation fails the stage.
-$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) \
-		$(addprefix $(FLOW_DIR)/,run.tcl eco.tcl eco_setup_slack.tcl libraries.tcl)
-	cp $< $@
-	CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) ECO_SETUP_SLACK=$(FLOW_RESULTS)/5_eco_setup.tsv \
-		STAGE=$(FLOW_DIR)/eco_setup_slack.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/5_eco_setup.log 2>&1 \
-		|| { tail -30 $(FLOW_RESULTS)/5_eco_setup.log; exit 1; }
-	grep "^eco:" $(FLOW_RESULTS)/5_eco_setup.log
+# The arguments are the stage and the prefix of the cells that it inserts.
+ECO_SCRIPTS = $(addprefix $(FLOW_DIR)/,run.tcl eco.tcl eco_setup_slack.tcl hold_pad.tcl libraries.tcl)
+define hold_eco
+	CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$(FUNC_SDC) RESULTS=$(FLOW_RESULTS) ECO_STAGE=$(1) \
+		ECO_SETUP_SLACK=$(FLOW_RESULTS)/$(1)_setup.tsv \
+		STAGE=$(FLOW_DIR)/eco_setup_slack.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/$(1)_setup.log 2>&1 \
+		|| { tail -30 $(FLOW_RESULTS)/$(1)_setup.log; exit 1; }
+	grep "^eco:" $(FLOW_RESULTS)/$(1)_setup.log
 	for sdc in $(SHIFT_SDC) $(FUNC_SDC); do \
 		mode=$$(basename $$sdc .sdc); mode=$${mode##*_}; \
-		CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$$sdc RESULTS=$(FLOW_RESULTS) ECO_SETUP_SLACK=$(FLOW_RESULTS)/5_eco_setup.tsv \
-		STAGE=$(FLOW_DIR)/eco.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/5_eco_$$mode.log 2>&1 \
-		|| { cp $@ $(FLOW_RESULTS)/5_eco_failed.odb; tail -30 $(FLOW_RESULTS)/5_eco_$$mode.log; exit 1; }; \
-		grep -E "^eco: .*(has|added|reroute|left)" $(FLOW_RESULTS)/5_eco_$$mode.log; \
-		! grep -m 20 . $(FLOW_RESULTS)/5_eco_$${mode}_drc.rpt || exit 1; \
+		CORNERS="$(REPAIR_CORNERS)" ECO_SDC=$$sdc RESULTS=$(FLOW_RESULTS) ECO_STAGE=$(1) ECO_CELL_PREFIX=$(2) \
+		ECO_SETUP_SLACK=$(FLOW_RESULTS)/$(1)_setup.tsv \
+		STAGE=$(FLOW_DIR)/eco.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(FLOW_RESULTS)/$(1)_$$mode.log 2>&1 \
+		|| { cp $(FLOW_RESULTS)/$(1).odb $(FLOW_RESULTS)/$(1)_failed.odb; tail -30 $(FLOW_RESULTS)/$(1)_$$mode.log; exit 1; }; \
+		grep -E "^eco: .*(has|added|reroute|left)" $(FLOW_RESULTS)/$(1)_$$mode.log; \
+		! grep -m 20 . $(FLOW_RESULTS)/$(1)_$${mode}_drc.rpt || exit 1; \
 	done
+endef
+
+$(FLOW_RESULTS)/5_eco.odb: $(FLOW_RESULTS)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) $(ECO_SCRIPTS)
+	cp $< $@
+	$(call hold_eco,5_eco,eco_hold)
 
 $(FLOW_RESULTS)/5_recover.odb: $(FLOW_RESULTS)/5_eco.odb $(FUNC_SDC) \
 		$(addprefix $(FLOW_DIR)/,run.tcl recover.tcl libraries.tcl)
@@ -214,14 +242,44 @@ $(FLOW_RESULTS)/5_recover_timing_%.rpt: $(FLOW_RESULTS)/5_recover.odb $(FLOW_DIR
 	DESIGN_STAGE=5_recover PARASITICS=extracted $(STAGE_TIMING)
 	head -4 $@
 
-$(FINAL_DEF): $(FLOW_RESULTS)/5_recover.odb
-	cp $(FLOW_RESULTS)/5_recover.def $@
+# Hold at FF in both modes as the sign-off timer reads it on the recovered
+# layout. The ECO pads every end that it finds short by the shortfall and a
+# little more, on top of what the flow's timer sees there, and the class
+# margin is then raised for the next build. A sign-off failure of the slack
+# check is expected here, and only the timer's missing tables stop the stage.
+SIGNOFF_HOLD_DIR ?= $(BUILD)/signoff_hold
+export ECO_SIGNOFF_HOLD_MARGIN ?= 3
 
-$(FINAL_ODB): $(FLOW_RESULTS)/5_recover.odb
+$(FLOW_RESULTS)/5_hold_ends.tsv: $(FLOW_RESULTS)/5_recover.odb scripts/signoff_hold_ends.py $(CONFIG)
+	-signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only slack -D layout=$(FLOW_RESULTS)/5_recover \
+		--out $(SIGNOFF_HOLD_DIR) > $(FLOW_RESULTS)/5_hold_signoff.log 2>&1
+	tail -3 $(FLOW_RESULTS)/5_hold_signoff.log
+	$(PYTHON) scripts/signoff_hold_ends.py --timing $(SIGNOFF_HOLD_DIR)/timing --margin 0 --out $@
+
+$(FLOW_RESULTS)/5_hold.odb: $(FLOW_RESULTS)/5_hold_ends.tsv $(FLOW_RESULTS)/5_recover.odb $(ECO_SCRIPTS)
+	cp $(FLOW_RESULTS)/5_recover.odb $@
+	if [ -s $< ]; then \
+		$(MAKE) --no-print-directory hold-signoff-eco; \
+	else \
+		cp $(FLOW_RESULTS)/5_recover.def $(FLOW_RESULTS)/5_hold.def; \
+		cp $(FLOW_RESULTS)/5_recover.v $(FLOW_RESULTS)/5_hold.v; \
+	fi
+
+.PHONY: hold-signoff-eco
+hold-signoff-eco: export ECO_SHORT_ENDS = $(FLOW_RESULTS)/5_hold_ends.tsv
+hold-signoff-eco:
+	$(call hold_eco,5_hold,eco_hold_signoff)
+
+$(FLOW_RESULTS)/5_hold.def $(FLOW_RESULTS)/5_hold.v: $(FLOW_RESULTS)/5_hold.odb
+
+$(FINAL_DEF): $(FLOW_RESULTS)/5_hold.odb
+	cp $(FLOW_RESULTS)/5_hold.def $@
+
+$(FINAL_ODB): $(FLOW_RESULTS)/5_hold.odb
 	cp $< $@
 
-$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/5_recover.odb
-	cp $(FLOW_RESULTS)/5_recover.v $@
+$(FLOW_RESULTS)/6_final.v: $(FLOW_RESULTS)/5_hold.odb
+	cp $(FLOW_RESULTS)/5_hold.v $@
 
 $(FINAL_GDS): $(FINAL_DEF) $(FLOW_DIR)/gds.py
 	$(PYTHON) $(FLOW_DIR)/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

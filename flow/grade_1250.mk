@@ -13,6 +13,11 @@ FLOW_CHECK_FLAGS := --report-utilization
 # ports' paths lose up to 20 ps between global and detailed routing.
 export SETUP_MARGIN := 40
 
+# Recovery keeps 20 ps of setup where an endpoint had it, as in the 1.0 GHz
+# grade, since the ports' loss between global and detailed routing is behind
+# it by then.
+export RECOVER_SETUP_MARGIN := 20
+
 # The tree is built of BUFx16f and BUFx24 alone. On this grade's placement the
 # BUFx12 stages on the way to the northeast banks took 37 to 44 ps each, and
 # without them the latest register is reached 10 ps sooner (345 ps at SS at

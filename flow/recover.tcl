@@ -43,10 +43,18 @@ proc vt_mix {} {
 }
 
 set start_mix [vt_mix]
-set setup_floor [expr {min($::env(RECOVER_SETUP_MARGIN), [lindex $start_mix 8])}]
+
+# The setup margin joins the constraints' uncertainty while cells are
+# swapped, and the total negative slack may not grow, so an end that had
+# the margin keeps it and an end that started under it gets no worse. With
+# the worst slack alone as the floor, every path fell to that of the worst
+# port path padded for hold (+10.1 ps in the 1.25 GHz grade).
+set_clock_uncertainty -setup [expr {$::env(CLOCK_SETUP_UNCERTAINTY) + $::env(RECOVER_SETUP_MARGIN)}] [all_clocks]
+set setup_floor [expr {min(0.0, [sta::worst_slack_cmd max] * 1e12)}]
+set tns_floor [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set hold_floor [expr {min($::env(HOLD_MARGIN), [lindex $start_mix 9])}]
 set limit_floor [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "recover: setup kept at or above [format %.1f $setup_floor] ps, hold at or above [format %.1f $hold_floor] ps"
+puts "recover: setup kept at or above $::env(RECOVER_SETUP_MARGIN) ps where it was, [format %.1f $tns_floor] ps of total slack under it, hold at or above [format %.1f $hold_floor] ps"
 
 # The worst setup slack of the paths through a cell is that of its outputs.
 proc cell_slack {inst} {
@@ -109,15 +117,16 @@ puts "recover: [llength $candidates] logic cells may be swapped, $clock_cells cl
 # mode is timed, because a swap slows data paths and never a clock, so hold
 # in shift mode can only grow.
 proc try_swaps {swaps} {
-  global setup_floor hold_floor limit_floor
+  global setup_floor tns_floor hold_floor limit_floor
   foreach entry $swaps {
     lassign $entry inst - twin
     $inst swapMaster $twin
   }
   set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
   set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
   set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-  if {$setup >= $setup_floor && $hold >= $hold_floor && $limits <= $limit_floor} {
+  if {$setup >= $setup_floor && $tns >= $tns_floor - 0.05 && $hold >= $hold_floor && $limits <= $limit_floor} {
     return [llength $swaps]
   }
   foreach entry $swaps {
@@ -154,10 +163,11 @@ foreach band $::env(RECOVER_SLACK_BANDS) {
       lappend candidates $entry
     }
   }
-  puts "recover: band $band ps, $kept of [llength $swaps] cells to RVT, setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+  puts "recover: band $band ps, $kept of [llength $swaps] cells to RVT, setup [format %.1f [expr {([sta::worst_slack_cmd max] * 1e12) + $::env(RECOVER_SETUP_MARGIN)}]] ps"
 }
 puts "recover: $swapped cells to RVT in all"
 
+set_clock_uncertainty -setup $::env(CLOCK_SETUP_UNCERTAINTY) [all_clocks]
 set recovered_mix [vt_mix]
 
 # report

@@ -6,7 +6,6 @@ read_sdc $::env(FUNC_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $::env(CLOCK_ESTIMATE_LAYER)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* SDFL* ICG*}
-unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set block [ord::get_db_block]
 
 # global route, which stops the stage on any overflow
@@ -25,9 +24,32 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
-# Hold repair keeps the setup margin too: without it, delay cells on the
-# shared part of a port's fanout took the setup slack of every other load.
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+# The delay cells are freed for hold repair alone. Left free for the whole
+# stage, the other repairs sized 624 port and rebuffer cells to HB1xp67,
+# which then counted as hold cells. Hold repair keeps the setup margin, or
+# delay cells on the shared part of a port's fanout took the setup slack of
+# every other load, and it pads only the ends under its margin, since the
+# ECO tops each class up to its own margin on the extracted wires.
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(SETUP_MARGIN)
+
+# Paths from ports are topped up to the port margin here, ahead of a last
+# setup repair, because their setup and hold windows are narrow and setup
+# repair works round a delay cell only where it sees it. Padded in the ECO
+# alone, the 1.25 GHz grade's scan inputs ended at +7.5 ps of setup in
+# sign-off. A cell goes in only where the setup margin stays on top of its
+# cost, because cells sized on the global routes left the 1.25 GHz grade's
+# source word ends 11 ps over the port margin in sign-off and 12.3 ps of
+# setup. The ends left short get their shortfall from the ECO.
+set mode func
+set functional_setup {}
+set log route
+source $::env(FLOW_DIR)/hold_pad.tcl
+set port_ends [short_hold_ends port]
+puts "route: [pad_hold_ends $port_ends port_hold 2 $::env(SETUP_MARGIN)] delay cells on [llength $port_ends] port ends"
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
 detailed_placement
 check_placement
 global_route -start_incremental

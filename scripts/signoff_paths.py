@@ -6,7 +6,10 @@ import sys
 
 def slacks(table, kind):
     rows = []
-    for number, line in enumerate(table.read_text().splitlines(), 1):
+    lines = table.read_text().splitlines()
+    if not lines or lines[-1] != "end":
+        sys.exit(f"{table} does not end with its end line")
+    for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         if fields[0] != "slack" or fields[2:3] not in ([kind], [f"output {kind}"]):
             continue

@@ -1,10 +1,14 @@
 include = "signoff/irkut_cms.limits.toml"
 design = "design.json"
 
+# The layout's hold check before the last ECO reads an earlier stage here.
+[vars]
+layout = "build/flow/6_final"
+
 [files]
 synth = "build/synth/irkut_cms.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 [[mode]]
 name = "func"

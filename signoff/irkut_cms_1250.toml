@@ -1,10 +1,14 @@
 include = "signoff/irkut_cms_1250.limits.toml"
 design = "design.json"
 
+# The layout's hold check before the last ECO reads an earlier stage here.
+[vars]
+layout = "build/1250/flow/6_final"
+
 [files]
 synth = "build/1250/synth/irkut_cms.v"
-def = "build/1250/flow/6_final.def"
-gds = "build/1250/flow/6_final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # the workload's activity at the grade's own clock
 [power]
