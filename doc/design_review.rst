@@ -7,7 +7,8 @@ and S1 to S6 the cases of a second reading. G1 to G5 are the findings of a
 review of the 1.25 GHz grade's budgets, made before its first synthesis.
 P1 to P4 are the findings of a review of the fixed footprint of release 1.2,
 and Q1 and Q2 those of a review of the rebuilt result queue, made before its
-RTL was written. Every fix below is in the
+RTL was written. H1 to H4 are the findings of a review of the hold recovery
+of release 1.3, made before its runs. Every fix below is in the
 Irkut-CMS specification or the Irkut-CMS interface document. Bench runs are
 named by their ``+test`` value and layout runs by their number in the run
 table. Every test and run named here exists and passes on the current
@@ -297,3 +298,52 @@ design.
      - ``res_data`` is specified only while ``res_valid`` is high, and is not
        a control output of the four-state reset run.
      - the released testbench, unchanged, and the four-state reset run
+   * - H1
+     - With the macros 70 ps ahead of the latest register at SS, they lead
+       their launching channel registers by about 30 ps at FF. A pin needs
+       50 ps of hold and 10 ps of uncertainty against about 25 ps of
+       clock-to-output, plus about 2 ps of OCV on the unshared clock and the
+       ECO's 5 ps, so each of the 2,126 live pins stays about 12 ps short
+       and takes one cell. A target of 500 would need about 95 ps of lead at
+       SS, over the 80 ps skew limit.
+     - serious
+     - The SRAM-pin budget is one cell for each live pin, fewer where the
+       lead clears a pin. Each macro's clock source is chosen by its FF
+       arrival against its own launching registers.
+     - the clock check's macro arrivals at SS, TT and FF, and the hold
+       report's SRAM-pin class, in both grades
+   * - H2
+     - The port margin covers a reference register for the input delays
+       that the sign-off timer picks up to 10 ps from the flow's. It is one
+       value for the database, which a new tree or ECO can move, so a margin
+       set near a sample of 4 ps would leave up to 1,914 port ends about
+       6 ps short in sign-off. The SRAM pins' difference was measured with
+       the macros at a leaf and changes once their clocks split higher in
+       the tree.
+     - serious
+     - The port margin stays at least 10 ps above the ECO's own. The other
+       margins take the largest difference seen plus a guard, measured
+       again on the first routed layout of release 1.3. Each grade ends
+       with its hold timed by the sign-off timer and any short end padded
+       by the ECO.
+     - sign-off hold at FF in both modes of both grades, and the margin
+       table in the specification
+   * - H3
+     - A total of 3,000 hold cells cannot be met in the 1.25 GHz grade: its
+       port, register and scan-link classes alone hold 3,493 cells, and
+       margins are the only lever on them, the port margin bounded below.
+     - serious
+     - Each class gets a budget derived before the runs, and the totals
+       (4,000 at 1.0 GHz, 4,800 at 1.25 GHz) are their sum.
+     - the hold report's counts by class beside the budgets in the release
+       record
+   * - H4
+     - A padded path classed by its start would count a path from a channel
+       register into a macro, or a scan link, as a register's, and release
+       1.2's SRAM-pin and scan-link figures could not be reproduced.
+     - minor
+     - A path is classed by its end (SRAM input, scan input, output port),
+       then a path from an input port is a port's, and the rest are the
+       registers'.
+     - the hold report on a rebuild of release 1.2, which gives that
+       release's counts in both grades

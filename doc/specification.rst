@@ -390,15 +390,33 @@ at 50 ps. Clock gates with more than 8 registers are upsized to ICGx4
 before the tree is built. An ICGx1 in front of 9 to 32 registers got a
 buffer below it, which put about 35 ps more insertion on the deepest
 branches and left 1 ps of margin under the insertion limit at SS.
-Clock wires are estimated on M5 and above. The SRAM clock pins are taken off
-the net before the tree is built, and each SRAM is then driven by its own
-copy of the nearest leaf buffer of the ungated tree, so that the macros are
-clocked with the registers around them. At every corner the insertion delay
+Clock wires are estimated on M5 and above. At every corner the insertion delay
 is at most 350 ps to ``clk`` sinks and 420 ps to sinks behind the divider,
 and the skew is at most 80 ps. The project's clock check measures both on
 the routed and extracted tree, because the estimate right after the tree is
 built reads about 25 ps slow at SS. The longest reach is to the clock pin of
 GOLDEN at the top of the north row, about 464 um from the pin.
+
+The SRAM macros are clocked early by design. Every live macro input has
+50 ps of hold in the macro's view, and the channel registers that launch
+into it sit beside its pins, so a macro clocked with its registers needs
+about 35 ps of delay on every pin. The SRAM clock pins are taken off the net
+before the tree is built. Each macro is then driven by a BUFx12 that stands
+beside the driver of a net of the ungated tree, directly or through a
+second BUFx12 beside the macro's pin edge. The net is the one, within
+150 um of the macro's pin edge, that brings the macro's clock closest to
+45 ps ahead of the earliest register that launches into it at FF. The
+second buffer fills the gaps between the tree's levels, and the tree net
+sees one more input pin and no long wire, so its own registers are not
+delayed. The skew over registers and macros
+bounds the lead: the macro is no earlier than 45 ps ahead of the latest
+register at SS and at FF, which keeps 10 ps of the 80 ps limit in hand and
+25 ps for the placement estimate, which read the skew over registers and
+macros 8 to 21 ps short of the routed tree's. The macro clock pin's slew
+is held to 60 ps at SS. The macros then capture their inputs earlier, which
+costs setup only on the short paths from the channel registers, and launch
+their read data earlier into the channel's output registers. The clock
+check reports every macro's arrival at every corner.
 
 Resets
 ------
@@ -769,10 +787,14 @@ Before recovery the routed database holds hold-repair cells from the ECO
 that follows routing. That ECO times the shift mode in a session of its own
 and puts delay cells in front of the hold endpoints that the functional
 repair left short, then reroutes only the touched nets. Recovery swaps cells
-in slack bands from 300 ps down to 50 ps, and keeps the setup slack at SS at
-20 ps or more and the hold slack at FF where it was. On run 12 it took the
-RVT share from 90.7% to 97.1% and the SLVT share from 1.7% to 0.24%, and
-cut the standard cells' leakage at TT by a third.
+in slack bands from 300 ps down to 50 ps and keeps the hold slack at FF
+where it was. For setup, the grade's setup margin (20 ps at 1.0 GHz, 40 ps
+at 1.25 GHz) is added to the uncertainty while cells are swapped, and the
+total negative slack may not grow. An endpoint that had the margin keeps
+it, and one that started under it, such as a port's path padded for hold,
+gets no worse. On run 12 recovery took the RVT share from 90.7% to 97.1%
+and the SLVT share from 1.7% to 0.24%, and cut the standard cells' leakage
+at TT by a third.
 
 Sizes
 -----
@@ -931,6 +953,220 @@ The minimum delay outside is 0 for every port. Ports are driven by an RVT
 ``BUFx4`` and see a load of 4 fF. The resets are asynchronous and have no
 budget against a clock. Their wire from the pin to the first synchronizer
 stage is bounded to 500 ps, without a hold check.
+
+Hold
+~~~~
+
+Hold is checked at FF in both modes, with 10 ps of uncertainty. The layout
+repairs it in four places. The tree stage repairs only the ends that miss
+outright, with no margin, so that the setup repair after global routing
+sees their cells. The routing stage repairs the ends under 10 ps on the
+global routes and pads no end that meets that. The ECO then times the
+extracted wires and gives every end under its class's margin a delay cell,
+the smallest that covers the shortfall at FF within the end's setup room at
+SS. Last, the layout's hold is timed by the sign-off timer at FF in both
+modes. The ECO pads any end that it reads short by the shortfall and 3 ps,
+and the class's margin is then raised for the next build.
+
+A padded path is counted by its end, a scan input, an SRAM input or an
+output port, and otherwise by its start, an input port. The rest are the
+registers'. Release 1.2 counted its hold and delay cells so, by the stage
+that inserted them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 GHz: tree, routing, ECO
+     - 1.0 GHz: all (area um2)
+     - 1.25 GHz: tree, routing, ECO
+     - 1.25 GHz: all (area um2)
+   * - scan link
+     - 56, 118, 1
+     - 175 (10.4)
+     - 66, 131, 7
+     - 204 (12.1)
+   * - SRAM pins
+     - 2,386, 1,161, 0
+     - 3,547 (262.1)
+     - 2,088, 59, 0
+     - 2,147 (160.7)
+   * - ports
+     - 1,025, 516, 126
+     - 1,667 (125.4)
+     - 971, 640, 303
+     - 1,914 (138.0)
+   * - register
+     - 416, 252, 0
+     - 668 (39.0)
+     - 618, 757, 0
+     - 1,375 (80.5)
+   * - all
+     - 3,883, 2,047, 127
+     - 6,057 (436.9)
+     - 3,743, 1,587, 310
+     - 5,640 (391.4)
+
+In the 1.0 GHz grade 624 of these were port buffers and setup repair's
+buffers that the repairs had sized to HB1xp67 and HB2xp67, because the delay
+cells were free for every repair of the tree and routing stages. They are
+now free for hold repair alone. The repairs also kept slack in hand beyond
+their margin at ends that met it. Every SRAM pin needs 50 ps of hold in the
+macro's view and 10 ps of uncertainty, 60 ps in all. In release 1.2 the
+macro clocks arrived 13 to 35 ps after their launching registers at FF
+(medians 21 to 31 ps by macro), and the pins carried 38 to 74 ps of delay
+cells at the median and kept 27 to 53 ps of slack.
+
+The port ends' hold is the register's hold time and the uncertainty, 12 to
+19 ps, plus the capture register's clock arrival after the reference
+register from which the input delay counts, 21 to 38 ps at the median. The
+input delay, 1 to 2 ps, and the wire, under 5 ps, give little, and the
+rest comes from the port's logic and from delay cells. At the median, by
+group, in the 1.0 GHz grade of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ends
+     - Required (ps)
+     - Clock after the reference (ps)
+     - Logic (ps)
+     - Delay cells (ps)
+     - Slack left (ps)
+   * - ``pred_*``
+     - 542
+     - 15.6
+     - 24.2
+     - 19.4
+     - 40.6
+     - 22.8
+   * - ``src_*``
+     - 531
+     - 15.3
+     - 30.7
+     - 0.0
+     - 70.4
+     - 37.0
+   * - ``cmd_*``
+     - 139
+     - 15.9
+     - 20.8
+     - 27.9
+     - 42.8
+     - 36.1
+   * - ``res_ready``
+     - 7
+     - 12.1
+     - 26.6
+     - 58.7
+     - 18.2
+     - 43.5
+   * - ``axi_*``, ``aclk_phase``, resets
+     - 65
+     - 17.5
+     - 27.8
+     - 18.9
+     - 48.2
+     - 27.0
+   * - ``scan_*``
+     - 8
+     - 18.9
+     - 27.0
+     - 0.0
+     - 62.7
+     - 24.8
+
+Margins
+^^^^^^^
+
+The flow's timer reads hold at FF up to 12.7 ps better than the sign-off
+timer at the same ends, over every end under 100 ps, and up to 8.5 ps
+better at the ends under 25 ps. Only an end near a margin can end short in
+sign-off or be padded, so each class's margin is the largest difference
+seen at its ends under 25 ps, in both modes of the four databases below,
+with a guard of 2 ps, and never below the ECO's own 5 ps. A path from a port
+takes the port's margin wherever it ends. The port's difference includes
+the offset between the two timers' reference registers (4.8 to 5.2 ps in
+the 1.0 GHz grade, 0.5 ps in the 1.25 GHz grade), and a new tree can move
+that offset by up to 10 ps, so the port margin is the largest difference
+less its offset, plus 10 ps and the guard. That is 10 ps above the ECO's
+own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2, 1.0 GHz (ps)
+     - Release 1.2, 1.25 GHz (ps)
+     - First 1.3 layout, 1.0 GHz (ps)
+     - Margin (ps)
+   * - scan link
+     - 2.2
+     - 2.3
+     - 3.8
+     - 6
+   * - SRAM pins
+     - 6.5
+     - 5.1
+     - 4.2
+     - 9
+   * - ports
+     - 8.3
+     - 4.4
+     - 8.5
+     - 16
+   * - register
+     - 2.2
+     - 3.0
+     - 3.1
+     - 6
+
+The figures are the largest difference, flow minus sign-off, at the ends
+under 25 ps of flow slack (``make hold-correlation``). The platform's via
+resistances were tried in the flow's extraction and changed no figure, so
+the difference lies in the timers' delay calculation.
+
+Budgets
+^^^^^^^
+
+Each class's budget is the number of ends that it pads times the cells that
+an end needs, from the figures above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.0 GHz
+     - 1.25 GHz
+     - Derivation
+   * - SRAM pins
+     - 2,126
+     - 2,126
+     - one cell on each live pin, 7 x 266 + 264, with the macro clock
+       30 ps or more ahead of its launching registers at FF
+   * - ports
+     - 1,284
+     - 1,315
+     - one cell on each port end: 12 to 19 ps of hold, 21 to 38 ps of clock
+       and the 16 ps margin, less 20 to 30 ps of logic, leave 30 to 45 ps,
+       one HB3xp67 or HB4xp67 (28 and 36 ps at FF)
+   * - register
+     - 415
+     - 1,155
+     - release 1.2's 668 and 1,375 without the padding beyond the margin,
+       which was 88% of the routing stage's cells in release 1.0 (1,829
+       against 212 with the padding off); the figure is what the totals
+       leave
+   * - scan link
+     - 175
+     - 204
+     - release 1.2's counts, since the chains and their restitch by clock
+       leaf are unchanged
+   * - all
+     - 4,000
+     - 4,800
+     - the targets
 
 IR drop
 ~~~~~~~
