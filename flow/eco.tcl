@@ -42,8 +42,9 @@ source $::env(FLOW_DIR)/hold_pad.tcl
 # Ends that the sign-off timer found short are padded by their shortfall
 # there, on top of the slack that this session sees.
 if {[info exists ::env(ECO_SHORT_ENDS)]} {
+  set signoff_wanted {}
   proc short_hold_ends {} {
-    global mode
+    global mode signoff_wanted
     set found {}
     set file [open $::env(ECO_SHORT_ENDS)]
     foreach line [split [string trim [read $file]] "\n"] {
@@ -52,11 +53,22 @@ if {[info exists ::env(ECO_SHORT_ENDS)]} {
         continue
       }
       set pin [get_pins -quiet $name]
-      if {[llength $pin] != 1} {
-        error "eco: no single pin $name"
+      if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
       }
+      if {[llength $pin] != 1} {
+        error "eco: no single pin or port $name"
+      }
+      # the wanted slack is fixed when the end is first read, so that the
+      # count after rerouting tells the ends still short of it
       set slack [get_property $pin slack_min]
-      set margin [expr {$slack + $::env(ECO_SIGNOFF_HOLD_MARGIN) - $signoff_slack}]
+      if {![dict exists $signoff_wanted $name]} {
+        dict set signoff_wanted $name [expr {$slack + $::env(ECO_SIGNOFF_HOLD_MARGIN) - $signoff_slack}]
+      }
+      set margin [dict get $signoff_wanted $name]
+      if {$slack >= $margin} {
+        continue
+      }
       lappend found [list $pin $margin]
       puts "eco: $name, hold [format %.1f $signoff_slack] ps in sign-off and [format %.1f $slack] ps here, wanted [format %.1f $margin]"
     }

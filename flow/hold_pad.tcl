@@ -20,7 +20,7 @@ proc setup_room {pin} {
 # the round, so it pads the end itself, where no other end's path runs.
 proc delay_pin {end_pin} {
   global mode
-  if {$mode ne "func"} {
+  if {$mode ne "func" && ![get_property $end_pin is_port]} {
     return [list $end_pin [setup_room $end_pin]]
   }
   set path [lindex [find_timing_paths -path_delay min -scenes FF -to $end_pin \
