@@ -186,7 +186,7 @@ foreach iterm $macro_clocks {
   # A second buffer in front of the first fills the gaps between the tree's
   # levels, where no net gives an arrival near the aim.
   set delay [odb::dbInst_create $block $macro_buffer_master macro_clock_delay_$index]
-  set delay_net [odb::dbNet_create $block macro_clock_delay_$index]
+  set delay_net [odb::dbNet_create $block macro_clock_delay_net_$index]
   $delay_net setSigType CLOCK
   [$delay findITerm Y] connect $delay_net
   $delay setLocation [expr {$x < [$macro_box xMin] ? $x - 2000 : $x + 2000}] $pin_y
