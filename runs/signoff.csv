@@ -1,33 +1,33 @@
 name,figure,value
 irkut_cms,bench_block_cycles,2048
 irkut_cms,bench_load_wait_cycles,1
-irkut_cms,cell_area_um2,9736.82
+irkut_cms,cell_area_um2,9535.23
 irkut_cms,core_area_um2,63539.3
 irkut_cms,die_area_um2,64637.5
 irkut_cms,excepted_endpoints,3250
 irkut_cms,exceptions,8
-irkut_cms,hold_slack_ns,0.010677
+irkut_cms,hold_slack_ns,0.005581
 irkut_cms,max_delays_ns,0.5
 irkut_cms,multicycles,3
 irkut_cms,period_ns,1
-irkut_cms,power_mw,91.6289
-irkut_cms,setup_slack_ns,0.026168
+irkut_cms,power_mw,91.6281
+irkut_cms,setup_slack_ns,0.026589
 irkut_cms,synth_cells,45919
 irkut_cms,timed_endpoints,66118
-irkut_cms,wire_length_um,721965
+irkut_cms,wire_length_um,718480
 irkut_cms_1250,bench_block_cycles,2048
 irkut_cms_1250,bench_load_wait_cycles,1
-irkut_cms_1250,cell_area_um2,9870.32
+irkut_cms_1250,cell_area_um2,9724.47
 irkut_cms_1250,core_area_um2,63539.3
 irkut_cms_1250,die_area_um2,64637.5
 irkut_cms_1250,excepted_endpoints,3250
 irkut_cms_1250,exceptions,8
-irkut_cms_1250,hold_slack_ns,0.010421
+irkut_cms_1250,hold_slack_ns,0.005988
 irkut_cms_1250,max_delays_ns,0.5
 irkut_cms_1250,multicycles,3
 irkut_cms_1250,period_ns,0.8
-irkut_cms_1250,power_mw,116.003
-irkut_cms_1250,setup_slack_ns,0.019981
+irkut_cms_1250,power_mw,116.013
+irkut_cms_1250,setup_slack_ns,0.015866
 irkut_cms_1250,synth_cells,47112
 irkut_cms_1250,timed_endpoints,66118
-irkut_cms_1250,wire_length_um,720582
+irkut_cms_1250,wire_length_um,720076
