@@ -26,13 +26,13 @@ in the figures below.
      - 1,000
      - 500 MHz
      - ``build/handoff/``
-     - run 30
+     - run 42
    * - 1.25 GHz
      - ``irkut_cms_1250``
      - 800
      - 625 MHz
      - ``build/1250/handoff/``
-     - run 31
+     - run 43
 
 Scan shift runs at 100 MHz in both grades.
 
@@ -44,11 +44,11 @@ arrives from the motion-compensation neighbour. The chip delivers it there
 and balances its neighbours' trees to the block's insertion delay. Inside,
 the tree may add at most 350 ps to ``clk`` sinks and 420 ps to the sinks
 behind the AXI clock divider, with at most 80 ps of skew, at every corner
-and in both grades. The trees of run 30 and run 31, measured from the
+and in both grades. The trees of run 42 and run 43, measured from the
 ``clk`` pin on the extracted final database without on-chip variation, are
-as follows.
+as follows. Skew is over the registers and the SRAM macros.
 
-.. list-table:: Clock tree of runs 30 and 31 (ps, limit in brackets)
+.. list-table:: Clock tree of runs 42 and 43 (ps, limit in brackets)
    :header-rows: 1
 
    * - Grade
@@ -59,44 +59,81 @@ as follows.
      - ``axi_clk`` skew
    * - 1.0 GHz
      - SS
-     - 340.4 (350)
-     - 40.9 (80)
-     - 319.6 (420)
-     - 5.6 (80)
+     - 333.5 (350)
+     - 49.4 (80)
+     - 319.3 (420)
+     - 5.4 (80)
    * - 1.0 GHz
      - TT
-     - 257.8 (350)
-     - 28.2 (80)
-     - 245.4 (420)
-     - 4.8 (80)
+     - 254.9 (350)
+     - 37.5 (80)
+     - 245.1 (420)
+     - 4.7 (80)
    * - 1.0 GHz
      - FF
-     - 213.3 (350)
-     - 25.7 (80)
-     - 203.7 (420)
-     - 4.7 (80)
+     - 212.2 (350)
+     - 32.4 (80)
+     - 203.6 (420)
+     - 4.6 (80)
    * - 1.25 GHz
      - SS
-     - 338.6 (350)
-     - 29.8 (80)
-     - 331.5 (420)
-     - 13.0 (80)
+     - 340.1 (350)
+     - 51.1 (80)
+     - 332.0 (420)
+     - 12.7 (80)
    * - 1.25 GHz
      - TT
-     - 263.2 (350)
-     - 25.9 (80)
-     - 256.9 (420)
-     - 10.9 (80)
+     - 264.5 (350)
+     - 40.3 (80)
+     - 257.1 (420)
+     - 10.7 (80)
    * - 1.25 GHz
      - FF
-     - 221.3 (350)
-     - 24.0 (80)
-     - 215.2 (420)
-     - 10.2 (80)
+     - 222.4 (350)
+     - 35.1 (80)
+     - 215.4 (420)
+     - 10.0 (80)
 
-In both grades ``clk`` reaches 15,399 sinks and ``axi_clk`` 102. The SRAM
-macros are reached at 309.7 to 322.5 ps at SS on run 30 and at 308.8 ps and
-later on run 31, within the registers' spread.
+In both grades ``clk`` reaches 15,399 sinks and ``axi_clk`` 102. From
+release 1.3 the SRAM macros are clocked early by design, ahead of the
+registers that launch into them, so that their 50 ps of input hold needs
+fewer delay cells. They are the earliest ``clk`` sinks of both grades, and
+their clock pins are reached at these times:
+
+.. list-table:: SRAM clock arrivals of runs 42 and 43 (ps, SS, TT, FF)
+   :header-rows: 1
+
+   * - Macro
+     - 1.0 GHz
+     - 1.25 GHz
+   * - ``prediction_bank[0]``
+     - 288.9, 222.0, 184.2
+     - 311.8, 238.0, 196.4
+   * - ``prediction_bank[1]``
+     - 286.8, 220.3, 182.8
+     - 308.2, 234.9, 193.8
+   * - ``prediction_bank[2]``
+     - 284.1, 217.4, 179.8
+     - 313.6, 243.0, 203.1
+   * - ``prediction_bank[3]``
+     - 284.8, 218.3, 180.7
+     - 289.0, 224.1, 187.4
+   * - ``prediction_bank[4]``
+     - 299.2, 231.6, 192.9
+     - 304.7, 233.5, 193.5
+   * - ``prediction_bank[5]``
+     - 289.2, 223.1, 185.3
+     - 298.9, 230.4, 191.6
+   * - ``prediction_bank[6]``
+     - 290.4, 225.4, 188.5
+     - 289.0, 224.1, 187.4
+   * - ``source_bank``
+     - 297.5, 226.4, 186.3
+     - 301.4, 233.2, 194.7
+
+A chip that times the block flat, or from its timing models, sees these
+arrivals as they are. The macros' pins are internal, so no chip path ends
+at them.
 
 The block makes its AXI clock itself, 500 MHz in the 1.0 GHz grade and
 625 MHz in the 1.25 GHz grade, and the chip has no second clock for it. The
@@ -250,7 +287,7 @@ Power
 
 VDD and VSS are pins on the block's M9 straps, and the chip grid connects to
 them there. The straps run north to south over the full height of 232.20 um.
-The figures below are read from the LEFs of runs 30 and 31, which are
+The figures below are read from the LEFs of runs 42 and 43, which are
 equal.
 
 .. list-table:: Supply pins on M9
@@ -411,7 +448,7 @@ lacks, and on an unconstrained endpoint. Sign-off extracts its own
 parasitics and picks a reference register at each corner alone, so its
 slack differs by a few ps.
 
-.. list-table:: Standalone constraints of runs 30 and 31, worst slack (ps)
+.. list-table:: Standalone constraints of runs 42 and 43, worst slack (ps)
    :header-rows: 1
 
    * - Grade
@@ -424,59 +461,59 @@ slack differs by a few ps.
    * - 1.0 GHz
      - func
      - SS
-     - 20.4
-     - 27.7
-     - 26.2
-     - 27.8
+     - 20.1
+     - 24.8
+     - 26.6
+     - 24.4
    * - 1.0 GHz
      - func
      - FF
-     - 263.9
-     - 10.9
-     - 267.9
-     - 10.7
+     - 257.4
+     - 6.2
+     - 266.3
+     - 5.6
    * - 1.0 GHz
      - shift
      - SS
-     - 376.2
-     - 27.7
-     - 382.8
-     - 27.8
+     - 409.5
+     - 24.8
+     - 411.6
+     - 24.4
    * - 1.0 GHz
      - shift
      - FF
-     - 443.4
-     - 10.9
-     - 445.9
-     - 10.7
+     - 455.3
+     - 6.2
+     - 456.3
+     - 5.6
    * - 1.25 GHz
      - func
      - SS
-     - 16.9
-     - 29.2
-     - 20.0
+     - 15.2
+     - 29.1
+     - 15.9
      - 28.3
    * - 1.25 GHz
      - func
      - FF
-     - 137.7
-     - 10.4
-     - 139.1
-     - 10.4
+     - 143.8
+     - 7.1
+     - 144.8
+     - 6.0
    * - 1.25 GHz
      - shift
      - SS
-     - 395.1
-     - 29.2
-     - 392.7
+     - 403.4
+     - 29.1
+     - 405.5
      - 28.3
    * - 1.25 GHz
      - shift
      - FF
-     - 452.4
-     - 10.6
-     - 451.5
-     - 10.4
+     - 454.1
+     - 7.1
+     - 454.9
+     - 6.0
 
 Every session of both runs found no unconstrained endpoint and no unmatched
 object.
@@ -511,7 +548,7 @@ port by port and fails on any difference over 5 ps, or on an arc that only
 one side has. The tables give the worst arc over each group's ports, and the
 largest difference of a single port, for each grade.
 
-.. list-table:: Functional views of run 30, 1.0 GHz, against the block (ps)
+.. list-table:: Functional views of run 42, 1.0 GHz, against the block (ps)
    :header-rows: 1
 
    * - Group
@@ -524,159 +561,159 @@ largest difference of a single port, for each grade.
      - FF largest difference
    * - ``pred``
      - setup
-     - 183.4
-     - 183.4
+     - 154.7
+     - 154.7
      - -0.0
-     - 67.9
-     - 67.9
+     - 58.6
+     - 58.6
      - -0.0
    * - ``pred``
      - hold
-     - 235.9
-     - 235.9
-     - +0.0
-     - 159.2
-     - 159.3
+     - 245.9
+     - 245.9
+     - -0.0
+     - 163.4
+     - 163.4
      - +0.0
    * - ``pred``
      - clock to output
-     - 674.7
-     - 674.9
-     - -0.1
-     - 384.9
-     - 384.8
+     - 640.1
+     - 640.0
      - +0.1
+     - 371.6
+     - 371.6
+     - +0.0
    * - ``src``
      - setup
-     - 156.7
-     - 156.7
-     - -0.0
-     - 43.5
-     - 43.5
+     - 158.2
+     - 158.2
+     - +0.0
+     - 44.4
+     - 44.4
      - -0.0
    * - ``src``
      - hold
-     - 195.7
-     - 195.7
-     - -0.0
-     - 148.9
-     - 148.9
+     - 211.0
+     - 211.0
+     - +0.0
+     - 153.9
+     - 153.9
      - -0.0
    * - ``src``
      - clock to output
-     - 688.1
-     - 687.4
-     - +0.7
-     - 385.9
-     - 385.8
+     - 661.5
+     - 661.5
+     - +0.0
+     - 377.3
+     - 377.2
      - +0.1
    * - ``cmd``
      - setup
-     - 80.8
-     - 80.8
-     - +0.0
-     - 13.2
-     - 13.2
+     - 82.1
+     - 82.1
+     - -0.0
+     - 7.8
+     - 7.8
      - +0.0
    * - ``cmd``
      - hold
-     - 224.9
-     - 224.9
+     - 237.9
+     - 237.9
      - -0.0
-     - 151.3
-     - 151.3
-     - +0.0
+     - 159.7
+     - 159.7
+     - -0.0
    * - ``cmd``
      - clock to output
-     - 625.4
-     - 625.3
-     - +0.1
-     - 363.4
-     - 363.4
-     - -0.0
+     - 682.5
+     - 682.3
+     - +0.2
+     - 386.3
+     - 386.3
+     - +0.0
    * - ``res``
      - setup
-     - 50.8
-     - 50.8
+     - 39.8
+     - 39.8
      - -0.0
-     - -21.1
-     - -21.1
-     - +0.0
+     - -25.8
+     - -25.7
+     - -0.0
    * - ``res``
      - hold
-     - 193.6
-     - 193.6
+     - 204.4
+     - 204.4
      - -0.0
-     - 145.2
-     - 145.2
+     - 147.5
+     - 147.5
      - -0.0
    * - ``res``
      - clock to output
-     - 636.9
-     - 636.5
+     - 668.1
+     - 667.7
      - +0.5
-     - 372.4
-     - 372.0
+     - 385.5
+     - 385.1
      - +0.4
    * - ``axi``
      - setup
-     - 68.2
-     - 68.2
+     - 57.5
+     - 57.5
      - +0.0
-     - -8.7
-     - -8.7
-     - -0.0
+     - -16.9
+     - -16.9
+     - +0.0
    * - ``axi``
      - hold
-     - 202.9
-     - 202.9
-     - +0.0
-     - 152.0
-     - 152.0
+     - 218.5
+     - 218.5
+     - -0.0
+     - 158.9
+     - 158.9
      - -0.0
    * - ``axi``
      - clock to output
-     - 636.5
-     - 636.5
+     - 637.7
+     - 637.7
      - +0.4
+     - 364.9
      - 364.7
-     - 364.6
-     - +0.4
+     - +0.3
    * - ``aclk_phase``
      - clock to output
-     - 477.1
-     - 477.2
-     - -0.1
-     - 275.5
-     - 275.3
+     - 476.4
+     - 476.4
+     - -0.0
+     - 275.2
+     - 275.0
      - +0.1
    * - ``scan``
      - setup
-     - -43.6
-     - -43.6
+     - -59.8
+     - -59.8
      - +0.0
-     - -74.6
-     - -74.6
+     - -79.5
+     - -79.5
      - -0.0
    * - ``scan``
      - hold
-     - 231.4
-     - 231.4
-     - +0.0
-     - 157.6
-     - 157.6
+     - 222.4
+     - 222.4
+     - -0.0
+     - 152.7
+     - 152.7
      - -0.0
    * - ``scan``
      - clock to output
-     - 585.7
-     - 585.2
+     - 595.5
+     - 595.6
      - +0.5
-     - 327.0
-     - 326.8
+     - 336.9
+     - 336.8
      - +0.3
 
 
-.. list-table:: Functional views of run 31, 1.25 GHz, against the block (ps)
+.. list-table:: Functional views of run 43, 1.25 GHz, against the block (ps)
    :header-rows: 1
 
    * - Group
@@ -689,172 +726,172 @@ largest difference of a single port, for each grade.
      - FF largest difference
    * - ``pred``
      - setup
-     - 7.4
-     - 7.4
-     - +0.0
-     - -23.9
-     - -23.9
+     - 9.8
+     - 9.8
      - -0.0
+     - -29.2
+     - -29.3
+     - +0.0
    * - ``pred``
      - hold
-     - 230.4
-     - 230.4
-     - +0.0
-     - 157.3
-     - 157.3
+     - 225.7
+     - 225.7
+     - -0.0
+     - 159.4
+     - 159.4
      - +0.0
    * - ``pred``
      - clock to output
-     - 570.8
-     - 570.9
-     - -0.1
-     - 342.8
-     - 342.7
+     - 576.0
+     - 576.0
      - +0.0
-   * - ``src``
-     - setup
-     - -38.5
-     - -38.5
-     - -0.0
-     - -59.2
-     - -59.2
-     - +0.0
-   * - ``src``
-     - hold
-     - 226.8
-     - 226.8
-     - -0.0
-     - 158.8
-     - 158.8
-     - +0.0
-   * - ``src``
-     - clock to output
-     - 538.9
-     - 538.8
-     - +0.0
-     - 324.6
-     - 324.6
-     - +0.0
-   * - ``cmd``
-     - setup
-     - -47.4
-     - -47.4
-     - -0.0
-     - -60.5
-     - -60.5
-     - +0.0
-   * - ``cmd``
-     - hold
-     - 229.0
-     - 229.0
-     - +0.0
-     - 159.7
-     - 159.7
-     - -0.0
-   * - ``cmd``
-     - clock to output
-     - 546.8
-     - 546.8
-     - +0.0
-     - 329.7
-     - 329.6
-     - +0.1
-   * - ``res``
-     - setup
-     - -104.0
-     - -104.0
-     - -0.0
-     - -87.8
-     - -87.8
-     - +0.0
-   * - ``res``
-     - hold
-     - 227.8
-     - 227.8
-     - +0.0
-     - 157.7
-     - 157.7
-     - -0.0
-   * - ``res``
-     - clock to output
-     - 513.5
-     - 513.5
-     - +0.3
-     - 304.2
-     - 304.0
-     - +0.3
-   * - ``axi``
-     - setup
-     - 96.7
-     - 96.6
-     - +0.0
-     - -7.2
-     - -7.2
-     - -0.0
-   * - ``axi``
-     - hold
-     - 195.6
-     - 195.6
-     - +0.0
-     - 154.1
-     - 154.1
-     - +0.0
-   * - ``axi``
-     - clock to output
-     - 600.0
-     - 599.8
+     - 348.7
+     - 348.3
      - +0.4
-     - 359.5
-     - 359.3
+   * - ``src``
+     - setup
+     - -36.3
+     - -36.3
+     - -0.0
+     - -58.4
+     - -58.4
+     - -0.0
+   * - ``src``
+     - hold
+     - 233.3
+     - 233.3
+     - -0.0
+     - 160.7
+     - 160.7
+     - +0.0
+   * - ``src``
+     - clock to output
+     - 535.3
+     - 535.2
+     - +0.0
+     - 321.4
+     - 321.4
+     - +0.1
+   * - ``cmd``
+     - setup
+     - -45.5
+     - -45.5
+     - -0.0
+     - -56.3
+     - -56.3
+     - -0.0
+   * - ``cmd``
+     - hold
+     - 234.6
+     - 234.6
+     - +0.0
+     - 161.3
+     - 161.3
+     - +0.0
+   * - ``cmd``
+     - clock to output
+     - 537.3
+     - 536.8
+     - +0.5
+     - 323.3
+     - 323.1
+     - +0.2
+   * - ``res``
+     - setup
+     - -124.4
+     - -124.4
+     - -0.0
+     - -98.8
+     - -98.8
+     - +0.0
+   * - ``res``
+     - hold
+     - 226.5
+     - 226.5
+     - -0.0
+     - 159.3
+     - 159.3
+     - -0.0
+   * - ``res``
+     - clock to output
+     - 508.9
+     - 508.9
+     - +0.3
+     - 302.5
+     - 302.4
+     - +0.3
+   * - ``axi``
+     - setup
+     - 74.3
+     - 74.3
+     - -0.0
+     - -17.4
+     - -17.4
+     - +0.0
+   * - ``axi``
+     - hold
+     - 208.0
+     - 208.0
+     - -0.0
+     - 160.6
+     - 160.6
+     - +0.0
+   * - ``axi``
+     - clock to output
+     - 619.6
+     - 619.5
+     - +0.3
+     - 375.2
+     - 374.9
      - +0.3
    * - ``aclk_phase``
      - clock to output
-     - 433.4
-     - 433.4
+     - 430.8
+     - 430.7
      - +0.0
-     - 259.6
-     - 259.5
+     - 259.2
+     - 259.1
      - +0.1
    * - ``scan``
      - setup
-     - -92.0
-     - -92.0
+     - -85.9
+     - -85.9
      - +0.0
-     - -95.1
-     - -95.1
+     - -92.8
+     - -92.8
      - +0.0
    * - ``scan``
      - hold
-     - 218.9
-     - 218.9
-     - +0.0
-     - 164.6
-     - 164.6
+     - 219.1
+     - 219.1
+     - -0.0
+     - 158.3
+     - 158.3
      - +0.0
    * - ``scan``
      - clock to output
-     - 493.4
-     - 493.3
+     - 497.8
+     - 497.7
      - +0.4
-     - 295.5
-     - 295.5
+     - 295.9
+     - 295.9
      - +0.3
 
 
 Clock to output is given late. Its early arcs, which the chip's hold checks
-at the outputs use, agree within 0.5 ps on run 30 and within 0.4 ps on
-run 31. The shift views of both runs give the same worst arcs as the
+at the outputs use, agree within 0.6 ps on run 42 and within 0.4 ps on
+run 43. The shift views of both runs give the same worst arcs as the
 functional ones, group by group, and each report lists them.
 
 The model writer leaves out timing arcs from one output of a cell to
-another, such as a full adder's carry output to its sum output. On run 30
+another, such as a full adder's carry output to its sum output. On run 42
 the setup arcs of ``pred_valid`` and ``src_valid``, whose worst paths pass
-through such arcs of the command queue's counters, came out 5.2 and 8.6 ps
-short at SS, and in the shift mode the hold arc of ``src_valid`` came out
-5.7 ps above the timer's check there. On run 31 no arc came out short. Its
-largest move was the hold arc of ``axi_bready``, 13.2 ps above the timer's
-check at SS, and in the shift mode the hold arc of ``cmd_valid`` came out
-15.0 ps above the check at SS. The session that writes a view therefore moves each input's setup and hold
+through such arcs of the command queue's counters, came out 12.1 and 9.3 ps
+short at SS, and no hold arc moved by 1 ps or more. On run 43 no arc came
+out short. Its largest move was the hold arc of ``axi_bready``, 12.9 ps
+above the timer's check at SS, whose setup arc moved by 6.3 ps, and in the
+shift mode the hold arcs of ``src_valid`` and ``cmd_valid`` came out up to
+3.3 ps above the check. The session that writes a view therefore moves each input's setup and hold
 tables so that their zero-slew entry equals the timer's own check at that
 corner, with on-chip variation and without clock uncertainty, and logs
 every move of 1 ps or more. The shape of each table over slew stays the

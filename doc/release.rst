@@ -1,79 +1,126 @@
-Irkut-CMS release 1.2
+Irkut-CMS release 1.3
 =====================
 
-Release 1.2 of ``irkut_cms`` holds the 1.0 GHz grade (sign-off configuration
-``irkut_cms``) and the 1.25 GHz grade (``irkut_cms_1250``) with one fixed
-footprint. Both are built from commit 9c96e24 with the same RTL,
-floorplan, outline, pins and grid, and differ in the core clock period, the
-synthesis and layout settings of ``flow/grade_1250.mk``, and their layouts.
-Each grade was signed off by ``make release`` and ``make release-1250`` in
-one fresh clone of that commit, runs 30 and 31, which rebuilt it from its
-sources to GDS, ran the project's own checks and the hand-off, and ran the
-sign-off command with the release bars, under which no item may be open and
-every figure must lie within 2% of ``runs/signoff.csv``. Both gave SIGNOFF PASS. The
-runs' record is ``runs/12_release_1_2.rst``.
+Release 1.3 of ``irkut_cms`` holds the 1.0 GHz grade (sign-off configuration
+``irkut_cms``) and the 1.25 GHz grade (``irkut_cms_1250``) with the fixed
+footprint of release 1.2 and far fewer hold cells. Both are built from
+commit 53a43bc with the same RTL, floorplan, outline, pins and grid as
+release 1.2, and differ in the core clock period, the synthesis and layout
+settings of ``flow/grade_1250.mk``, and their layouts. Both grades were
+signed off by ``make release-grades`` in one fresh clone of that commit,
+runs 42 and 43, which rebuilt each grade from its sources to GDS, ran the
+project's own checks and the hand-off, ran the sign-off command with the
+release bars, under which no item may be open and every figure must lie
+within 2% of ``runs/signoff.csv``, and compared both grades' LEFs with each
+other and with release 1.2's. Both gave SIGNOFF PASS. The runs' record is
+``runs/13_release_1_3.rst``.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
 
-* Every signal pin moved once. In release 1.1 each grade's floorplan placed
-  its pins with the placer's pin assignment on its own netlist, within the
-  same edge regions, so 769 of the 776 pins differed between the grades'
-  LEFs and any rebuild could move them again. From this release every pin
-  stands where the committed pin map (``flow/pin_map.tsv``) puts it, on the
-  same edge and in the same region as before, with every bus in bit order.
-  The two grades' LEFs are equal, and the footprint stays unchanged in
-  every later release. A chip floorplan made for release 1.1 must take the
-  new pin places once (integration notes, section Footprint).
-* The result queue selects the result word from its two entries by a read
-  pointer, so ``res_ready`` reaches only the pointer and the valid bits.
-  ``res_data`` now passes a multiplexer after its registers, and is defined
-  only while ``res_valid`` is high. The interface's valid/ready behaviour,
-  the queue's two entries and its credit to the sequencer are unchanged.
-* The 1.25 GHz grade's clock tree holds its stages to a 50 ps slew.
-* The scan stitch removes the tie cells and buffers that drove the scan
-  outputs in the RTL, and the hold report counts a cell by the start of its
-  path.
+* The SRAM macros are clocked early by design. Each macro's clock buffer is
+  fed from the ungated tree net that brings it closest to 45 ps ahead of
+  its launching registers at FF, within the skew limit with 10 ps in hand.
+  The macros are now the earliest ``clk`` sinks, and the integration notes
+  give their arrivals at every corner.
+* Hold is repaired where the wires are final. The tree stage mends only
+  ends that miss outright, routing pads ends under 10 ps and the narrow
+  port paths to their margin, and the ECO gives every class of end its own
+  margin on the extracted wires. The margins come from the largest
+  difference seen between the flow's hold slack and the sign-off timer's
+  (specification, section Hold).
+* The layout's hold is timed by the sign-off command before the last ECO,
+  which pads any end that it reads short.
+* Recovery keeps 20 ps of setup where an endpoint had it.
+* The hold report counts cells by the end of the padded path and by the
+  stage that inserted them, with their area.
+* The footprint is unchanged: both grades' hand-off LEFs are equal line for
+  line to release 1.2's.
 
-Targets
--------
+Before and after
+----------------
 
-The README's table gives every target against both grades, from the
-record runs 27 and 29, which the release runs repeat. The grades' main
-figures are these.
+Release 1.2's figures are those of runs 30 and 31, release 1.3's those of
+runs 42 and 43. Setup and hold slack, power and IR drop are the sign-off
+command's; the rest come from the project's scripts.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.0 GHz grade
-     - 1.25 GHz grade
-   * - setup slack at SS, functional (sign-off)
+     - 1.0 GHz, 1.2
+     - 1.0 GHz, 1.3
+     - 1.25 GHz, 1.2
+     - 1.25 GHz, 1.3
+   * - hold and delay cells (target 4,000 and 4,800)
+     - 6,057
+     - 2,507
+     - 5,640
+     - 2,994
+   * - of them on SRAM pins (target 2,126)
+     - 3,547
+     - 921
+     - 2,147
+     - 1,076
+   * - hold cell area
+     - 436.9 um2
+     - 187.8 um2
+     - 391.4 um2
+     - 217.3 um2
+   * - standard cells, routed
+     - 57,751
+     - 55,103
+     - 58,334
+     - 56,432
+   * - standard-cell area
+     - 9,736.8 um2
+     - 9,535.2 um2
+     - 9,870.3 um2
+     - 9,724.5 um2
+   * - setup at SS (target +21.2 and +15.0 ps)
      - +26.2 ps
+     - +26.6 ps
      - +20.0 ps
-   * - hold slack at FF, functional and shift (sign-off)
-     - +10.7 ps, +10.7 ps
-     - +10.4 ps, +10.4 ps
+     - +15.9 ps
+   * - hold at FF, functional and shift
+     - +10.7, +10.7 ps
+     - +5.6, +5.6 ps
+     - +10.4, +10.4 ps
+     - +6.0, +6.0 ps
    * - clock insertion at SS, TT, FF
      - 340.4, 257.8, 213.3 ps
+     - 333.5, 254.9, 212.2 ps
      - 338.6, 263.2, 221.3 ps
-   * - clock skew at SS, TT, FF
+     - 340.1, 264.5, 222.4 ps
+   * - clock skew over registers and macros, SS, TT, FF
      - 40.9, 28.2, 25.7 ps
+     - 49.4, 37.5, 32.4 ps
      - 29.8, 25.9, 24.0 ps
-   * - cells synthesized, routed
-     - 45,919, 57,751
-     - 47,112, 58,334
-   * - RVT after recovery, largest SLVT share
-     - 96.3%, 2.81%
-     - 93.4%, 3.95%
+     - 51.1, 40.3, 35.1 ps
+   * - SLVT at synthesis, placement, tree, routing, recovery
+     - 0, 2.81, 1.42, 1.39, 0.54%
+     - 0, 2.81, 1.27, 1.27, 0.54%
+     - 0, 3.95, 2.55, 2.50, 0.76%
+     - 0, 3.95, 2.61, 2.58, 0.88%
+   * - RVT after recovery
+     - 96.30%
+     - 95.99%
+     - 93.41%
+     - 92.51%
    * - leakage at TT of the standard cells, before and after recovery
      - 19.0, 14.5 uW
+     - 16.7, 13.3 uW
      - 28.7, 19.6 uW
-   * - workload power (sign-off, SRAMs estimated)
-     - 91.6 mW
-     - 116.0 mW
-   * - static IR drop, worst rail (sign-off, estimate)
+     - 28.7, 20.0 uW
+   * - workload power, in all and of the standard cells
+     - 91.6, 22.4 mW
+     - 91.6, 22.4 mW
+     - 116.0, 29.9 mW
+     - 116.0, 29.9 mW
+   * - static IR drop, worst rail (estimate)
      - 0.51%
+     - 0.51%
+     - 0.63%
      - 0.63%
 
 Hand-off views
@@ -126,7 +173,7 @@ SRAM macros
 DRC
    The flow's ASAP7 KLayout deck ran on 135 of the die's 672 windows of
    10 um, drawn at random, and found no marker in the rules that it judges.
-   About 123,000 to 125,000 markers lie in 13 rules that stock ASAP7 blocks break too,
+   About 124,000 to 126,000 markers lie in 13 rules that stock ASAP7 blocks break too,
    and are not judged. The other 537 windows were not checked.
 
 LVS
@@ -173,26 +220,30 @@ Checks in CI
    the chains in their order by location. The final order is checked on the
    final layout by ``make signoff``.
 
-Known limitations of the 1.0 GHz grade
---------------------------------------
+Hold margins
+   Hold at FF is met with +5.6 ps in the 1.0 GHz grade and +6.0 ps in the
+   1.25 GHz grade in sign-off, against +10.7 and +10.4 ps in release 1.2,
+   because the repairs no longer keep slack beyond each class's margin. The
+   margins cover the largest difference seen between the flow's timer and
+   the sign-off timer at the ends that they decide, with 2 ps of guard, and
+   the layout's last step pads any end that the sign-off timer reads short.
 
-Hold cells at the SRAM inputs
-   The grade has 3,547 delay cells on paths into the SRAM macros, 1,676
-   more than in release 1.1, because its macros' clocks arrive later
-   against the registers on the rebuilt tree (309.7 to 322.5 ps at SS,
-   against 278.0 ps for the earliest in release 1.1). Hold is met with
-   +10.7 ps.
+Port class over its budget
+   The port class holds 1,470 cells in the 1.0 GHz grade and 1,680 in the
+   1.25 GHz grade, against budgets of 1,284 and 1,315 that counted one cell
+   for each port end. The tree stage's repair of the ends that miss hold
+   outright on the placement estimate puts 849 to 993 cells on port paths.
+   Both totals are well within their targets.
 
 Known limitations of the 1.25 GHz grade
 ---------------------------------------
 
-Setup and hold margins
-   Setup at SS has +20.0 ps and hold at FF +10.4 ps. The port paths are
-   the narrowest: their delays count from the mean clock arrival, which
-   shares no clock path with the capturing register, so OCV on the
-   insertion takes about 30 ps from both sides. The hold ECO leaves a few
-   port ends short of its 20 ps port margin, never of zero, where a delay
-   cell would make a functional setup path fail.
+Setup margin
+   Setup at SS has +15.9 ps, 0.9 ps above the release's bar of +15.0 ps
+   (release 1.2 less 5 ps) and 4.1 ps below release 1.2. The narrowest
+   paths are from the scan inputs and ``src_word`` to the registers that
+   the hold ECO pads, whose setup and hold windows are the block's
+   narrowest.
 
 Utilization
    The grade keeps the 1.0 GHz outline. Its floorplan utilization is

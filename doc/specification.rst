@@ -1099,7 +1099,7 @@ own.
    * - Class
      - Release 1.2, 1.0 GHz (ps)
      - Release 1.2, 1.25 GHz (ps)
-     - First 1.3 layout, 1.0 GHz (ps)
+     - First 1.3 layout, 1.0 GHz, run 32 (ps)
      - Margin (ps)
    * - scan link
      - 2.2
@@ -1123,7 +1123,13 @@ own.
      - 6
 
 The figures are the largest difference, flow minus sign-off, at the ends
-under 25 ps of flow slack (``make hold-correlation``). The platform's via
+under 25 ps of flow slack (``make hold-correlation``). On the release's
+layouts (runs 40 and 41) they were 3.7 and 3.9 ps at scan inputs, 7.5 and
+4.5 ps at SRAM pins, 8.0 and 2.5 ps on port paths and 2.9 and 3.5 ps
+elsewhere. The 1.0 GHz grade's SRAM pins keep 1.5 ps of guard under their
+9 ps margin, less than the 2 ps of the rule, so that margin is to be
+raised to 10 ps in the next build. The sign-off timer reads every SRAM pin
+of both grades at +5.7 ps of hold or more. The platform's via
 resistances were tried in the flow's extraction and changed no figure, so
 the difference lies in the timers' delay calculation.
 

@@ -11,9 +11,13 @@ Run 8 and later are builds of the commit named, by ``make layout``, and
 runs 10 and later by ``make signoff`` or ``make release`` in a fresh clone,
 but for runs 17 to 20 and 23, which were made while the 1.25 GHz grade's
 flow was written.
-Runs 17 to 20, 22, 23, 25, 28, 29 and 31 are of the 1.25 GHz grade, with
-setup at SS against 800 ps. Run 26 was made at a commit of the working
-tree, to try the pin map before it was frozen.
+Runs 17 to 20, 22, 23, 25, 28, 29, 31, 33, 35, 37, 39, 41 and 43 are of
+the 1.25 GHz grade, with setup at SS against 800 ps. Run 26 was made at a
+commit of the working tree, to try the pin map before it was frozen. Runs
+32 to 39 were made from the working tree between commits 452eb07 and
+1ab310b while the hold recovery was written, each with the sign-off
+command's slack check on the recovered layout, and their global-route
+overflow was not kept.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -343,6 +347,106 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,870
      - `Release 1.2`_
+   * - 32
+     - working tree
+     - 1.0 GHz, first hold recovery layout, slack check
+     - +20.0 (sign-off +26.2)
+     - 0
+     - +7.3 (sign-off +1.7)
+     - not kept
+     - 0
+     - 9,508
+     - `Release 1.3`_
+   * - 33
+     - working tree
+     - 1.25 GHz, as run 32
+     - +3.9 (sign-off +8.9)
+     - 0
+     - +6.3 (sign-off +5.8)
+     - not kept
+     - 0
+     - 9,699
+     - `Release 1.3`_
+   * - 34
+     - working tree
+     - 1.0 GHz, class margins, second macro buffer
+     - +20.0 (sign-off +26.1)
+     - 0
+     - +8.6 (sign-off +2.6)
+     - not kept
+     - 0
+     - 9,531
+     - `Release 1.3`_
+   * - 35
+     - working tree
+     - 1.25 GHz, as run 34
+     - +12.0 (sign-off +7.5)
+     - 0
+     - +5.9 (sign-off +5.9)
+     - not kept
+     - 0
+     - 9,681
+     - `Release 1.3`_
+   * - 36
+     - working tree
+     - 1.0 GHz, port paths padded at routing, reserve 35 ps
+     - +20.0 (sign-off +26.1)
+     - 0
+     - +8.2 (sign-off +7.2)
+     - not kept
+     - 0
+     - 9,507
+     - `Release 1.3`_
+   * - 37
+     - working tree
+     - 1.25 GHz, as run 36
+     - +10.1 (sign-off +10.9)
+     - 0
+     - +6.5
+     - not kept
+     - 0
+     - 9,777
+     - `Release 1.3`_
+   * - 38
+     - working tree
+     - 1.0 GHz, recovery keeps its margin where it was
+     - +20.0 (sign-off +26.1)
+     - 0
+     - +8.2 (sign-off +7.2)
+     - not kept
+     - 0
+     - 9,507
+     - `Release 1.3`_
+   * - 39
+     - working tree
+     - 1.25 GHz, as run 38
+     - +10.1 (sign-off +12.3)
+     - 0
+     - +6.5 (sign-off +5.8)
+     - not kept
+     - 0
+     - 9,777
+     - `Release 1.3`_
+   * - 40
+     - 8a65131
+     - 1.0 GHz, ``make signoff`` record, SIGNOFF PASS
+     - +20.1 (sign-off +26.6)
+     - 0
+     - +6.2 (sign-off +5.6)
+     - 8
+     - 0
+     - 9,535
+     - `Release 1.3`_
+   * - 41
+     - 8a65131
+     - 1.25 GHz, ``make signoff-1250`` record, SIGNOFF PASS
+     - +17.4 (sign-off +15.9)
+     - 0
+     - +7.1 (sign-off +6.0)
+     - 1
+     - 0
+     - 9,725
+     - `Release 1.3`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -356,3 +460,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _The 1.25 GHz grade: 10_grade_1250.rst
 .. _Release 1.1: 11_release_1_1.rst
 .. _Release 1.2: 12_release_1_2.rst
+.. _Release 1.3: 13_release_1_3.rst
