@@ -961,7 +961,10 @@ Hold is checked at FF in both modes, with 10 ps of uncertainty. The layout
 repairs it in four places. The tree stage repairs only the ends that miss
 outright, with no margin, so that the setup repair after global routing
 sees their cells. The routing stage repairs the ends under 10 ps on the
-global routes and pads no end that meets that. The ECO then times the
+global routes and pads no end that meets that. It then tops the paths from
+ports up to the port margin, wherever a cell leaves the setup margin on top
+of its cost, ahead of a last setup repair, because the ports' setup and
+hold windows are the narrowest. The ECO then times the
 extracted wires and gives every end under its class's margin a delay cell,
 the smallest that covers the shortfall at FF within the end's setup room at
 SS. Last, the layout's hold is timed by the sign-off timer at FF in both

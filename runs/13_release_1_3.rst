@@ -236,8 +236,15 @@ Worst paths in the sign-off timing, before (runs 30 and 31) and after::
       after    6.0  bank 1 address[6] -> bank 0 address[7]/SI
                6.3  result_queue.second_data[46] -> abs_sum.row[4][17]/SI    (pipe 1)
 
-In shift mode the worst setup paths at SS are the resets' bounded paths,
-+411.6 and +405.5 ps (+382.8 and +392.7 ps before). The macros launch their
+In shift mode the three worst setup paths at SS are the resets' bounded
+paths and one port path at the 10 ns shift clock::
+
+    1.0 GHz   before  382.8 rst_n, 412.2 aresetn, 5442.7 pred_valid -> command_queue.pred_wait[0][1]
+              after   411.6 rst_n, 411.8 aresetn, 5475.0 pred_valid -> command_queue.pred_wait[0][1]
+    1.25 GHz  before  392.7 rst_n, 403.2 aresetn, 5536.0 axi_wvalid -> slave.write_data[10]
+              after   405.5 aresetn, 419.8 rst_n, 5558.7 axi_arvalid -> slave.read_address[8]
+
+The worst hold ends at FF are the same in both modes. The macros launch their
 read data earlier, and the worst paths out of them gained 37 and 27 ps. The
 worst paths into them, from registers beside their pins, keep over 370 ps.
 
@@ -276,7 +283,20 @@ Runs 42 and 43 were one ``make release-grades`` in a fresh clone of commit
 53a43bc, which changes only ``runs/signoff.csv`` from 8a65131: ``make
 release`` of each grade side by side, with the sign-off command's release
 bars, and then the comparison of both grades' LEFs with each other and with
-release 1.2's. @@RELEASE_RESULT@@
+release 1.2's.
+Both grades gave SIGNOFF PASS, 30 checks passed in each and frozen,
+antenna, rebuilt and levels had nothing to judge, and every figure lay
+within the record's 2%. The final DEFs and the hand-off reports are byte
+for byte those of runs 40 and 41. The LEFs compared equal::
+
+    SIGNOFF PASS irkut_cms: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS irkut_cms_1250: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    PASS abstracts build/handoff/irkut_cms.lef and build/1250/handoff/irkut_cms.lef: equal line for line (6431 lines) but for the cell name and comments
+    PASS abstracts build/handoff/irkut_cms.lef and tests/cases/release_1_2.lef: equal line for line (6431 lines) but for the cell name and comments
+
+The whole command took 89 minutes, beside CI's run of the same commit
+(``.ci/run`` with a plain ``PATH`` and an empty ``HOME``), which passed in
+24 minutes.
 
 .. image:: images/run40_layout.png
    :width: 320

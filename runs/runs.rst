@@ -8,7 +8,7 @@ unless the row says sign-off. Overflow counts global-route edges over the
 Area is the standard-cell area in um2 without fill. Runs 1 to 7 were made
 while the flow was written, from the working tree near the commits named.
 Run 8 and later are builds of the commit named, by ``make layout``, and
-runs 10 and later by ``make signoff`` or ``make release`` in a fresh clone,
+runs 10 and later by ``make signoff``, ``make release`` or ``make release-grades`` in a fresh clone,
 but for runs 17 to 20 and 23, which were made while the 1.25 GHz grade's
 flow was written.
 Runs 17 to 20, 22, 23, 25, 28, 29, 31, 33, 35, 37, 39, 41 and 43 are of
@@ -440,6 +440,26 @@ RTL changes need a reason from a report, a review or a failing test.
    * - 41
      - 8a65131
      - 1.25 GHz, ``make signoff-1250`` record, SIGNOFF PASS
+     - +17.4 (sign-off +15.9)
+     - 0
+     - +7.1 (sign-off +6.0)
+     - 1
+     - 0
+     - 9,725
+     - `Release 1.3`_
+   * - 42
+     - 53a43bc
+     - 1.0 GHz, ``make release-grades`` in a fresh clone, release 1.3, SIGNOFF PASS
+     - +20.1 (sign-off +26.6)
+     - 0
+     - +6.2 (sign-off +5.6)
+     - 8
+     - 0
+     - 9,535
+     - `Release 1.3`_
+   * - 43
+     - 53a43bc
+     - 1.25 GHz, the same ``make release-grades``, release 1.3, SIGNOFF PASS
      - +17.4 (sign-off +15.9)
      - 0
      - +7.1 (sign-off +6.0)
