@@ -8,7 +8,9 @@ review of the 1.25 GHz grade's budgets, made before its first synthesis.
 P1 to P4 are the findings of a review of the fixed footprint of release 1.2,
 and Q1 and Q2 those of a review of the rebuilt result queue, made before its
 RTL was written. H1 to H4 are the findings of a review of the hold recovery
-of release 1.3, made before its runs. Every fix below is in the
+of release 1.3, made before its runs, and E1 to E4 those of a review of the
+reference enable ECO of release 1.4, made before its RTL patch was written.
+Every fix below is in the
 Irkut-CMS specification or the Irkut-CMS interface document. Bench runs are
 named by their ``+test`` value and layout runs by their number in the run
 table. Every test and run named here exists and passes on the current
@@ -347,3 +349,52 @@ design.
        registers'.
      - the hold report on a rebuild of release 1.2, which gives that
        release's counts in both grades
+   * - E1
+     - A mask taken where a block's first candidates reach the selector is
+       still the old value in the cycle that candidates 0 and 1 of the next
+       block arrive, because the taking register loads in that very cycle.
+       A write of 0 applied between blocks N and N+1 would then let one of
+       them win, and block N+1 would return its cost instead of all ones.
+       Reading the register in the selector would judge the last candidates
+       of block N, which arrive after the boundary, with the new mask. A
+       random write in mid-block would rarely show either.
+     - serious
+     - The sequencer takes the mask at block start, beside the
+       distance-weighting enable, and each job carries its own enable bit
+       to the selector.
+     - two directed bench runs on the patched RTL: block N's winner among
+       its last candidates disabled by a write applied at the boundary,
+       and a mask change between back-to-back blocks with the new block's
+       best candidate at index 0 or 1
+   * - E2
+     - The ECO had setup and hold repair but no Vt recovery, while the Vt
+       mix is judged on the final routed database, now the ECO's. LVT
+       decode and repair cells, or LVT swaps on new paths, lower the RVT
+       share with nothing to restore it. Release 1.3 stands at 96.0% and
+       92.5% RVT, so a few hundred cells cannot bring it near 35%, but the
+       target must be measured where it is judged.
+     - minor
+     - New logic is built in RVT, takes a faster flavour only where setup
+       needs it, and the ECO ends with a recovery by in-place swaps. The
+       ECO levels' targets hold SLVT and RVT on the ECO database.
+     - the Vt report of each grade's ECO database before and after its
+       recovery
+   * - E3
+     - The targets asked for every level in one ``make signoff`` run, while
+       the plan kept the 1.25 GHz grade under a target of its own, so no
+       single run could show it.
+     - minor
+     - ``make signoff`` rebuilds and signs off the base and ECO levels of
+       both grades side by side. Each grade's own targets stay for daily
+       work.
+     - the release run of ``make signoff`` from a clean checkout
+   * - E4
+     - Stitching each new flop into its nearest chain puts the new
+       registers, which are placed together, on one or two chains, so one
+       chain grows by seven to fourteen flops and the chains are no longer
+       balanced.
+     - minor
+     - The new flops are handed to the chains in turn, each at its chain's
+       nearest link, so that the lengths differ by at most one.
+     - the floorplan and scan check's chain lengths and the scan shift
+       simulation on each grade's ECO database

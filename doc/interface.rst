@@ -324,7 +324,15 @@ Cost. ``cost = 256*SATD + LAMBDA*rate``, exact, below 2^40.
 Selection. The result is the candidate with the lowest cost. Between equal
 costs the lower index wins. Distance weighting is in effect when DIST_EN is 1
 and ORDER_HINT_BITS is not 0. When it is not, the odd candidates are scored
-but can never be selected.
+but can never be selected. In the same way, a candidate whose pair uses a
+reference that is disabled in REF_ENABLE is scored but can never be selected.
+
+A block none of whose candidates can be selected returns the result word with
+all 48 bits set. No selectable candidate gives this word, because every cost
+is below 2^39 + 2^28 (256 x 1,047,552 plus LAMBDA x rate, at most
+(2^24 - 1) x 7 x 4,095), so its bits 39:0 are never all set. This happens when
+REF_ENABLE is 0, or when it leaves a single reference enabled, since no pair
+uses one reference twice.
 
 Reference rates
 ~~~~~~~~~~~~~~~
@@ -471,6 +479,11 @@ accesses get OKAY. The slave serves one write and one read at a time.
      - REF_HINT_1
      - RW
      - order hints of BWDREF (7:0), ALTREF2 (15:8) and ALTREF (23:16)
+   * - 0x01C
+     - REF_ENABLE
+     - RW
+     - bits 6:0, one enable for each reference in AV1 order (bit 0 LAST to
+       bit 6 ALTREF). Reset value 0x7F.
    * - 0x100 + 4i
      - REF_RATE[i]
      - RW
@@ -484,8 +497,12 @@ accesses get OKAY. The slave serves one write and one read at a time.
      - RW
      - bits 11:0, i = 2 x context + compound_idx, 0 to 11
 
-A core reset sets CONTROL, LAMBDA and the hint registers to 0. The rate
-tables have no reset and must be written before the first block.
+A core reset sets CONTROL, LAMBDA and the hint registers to 0 and REF_ENABLE
+to 0x7F. An AXI reset alone changes none of them. The rate tables have no
+reset and must be written before the first block.
+
+REF_ENABLE is new in release 1.4. Release 1.3 answers SLVERR at 0x01C, and
+behaves as release 1.4 does with REF_ENABLE at its reset value.
 
 Ordering
 --------
@@ -504,7 +521,8 @@ These are the cases where requests meet on one address or resource.
    The prediction and source paths are separate.
 4. Two loads to one address: the later accepted one stands.
 5. A configuration write is applied between two blocks, so every candidate
-   of a block is scored with one configuration. While a write waits, no
+   of a block is scored and selected with one configuration, REF_ENABLE
+   included. While a write waits, no
    block starts. The apply falls in a core cycle that ends on an
    ``axi_clk`` edge, and ``axi_bvalid`` rises at that edge. A read returns the
    registers as they are, so it does not see a write that has not been
@@ -544,4 +562,4 @@ Throughput
 With two scoring pipes a block takes 2,048 cycles. Blocks follow each other
 without a gap while the next command is waiting, its words are loaded, the
 result queue has room and no configuration write is pending. An applied
-configuration write costs a few cycles between two blocks.
+configuration write costs at most eight cycles between two blocks.

@@ -1254,6 +1254,191 @@ places each delay cell at the load pin of the short path that has the most
 setup slack, and leaves an end short of its hold margin, though not of zero,
 rather than make a functional setup path fail.
 
+Reference enable ECO
+--------------------
+
+Release 1.4 adds the ``REF_ENABLE`` register of the interface document as a
+functional ECO on the signed-off release 1.3 database of each grade. The
+RTL under ``rtl/`` and the layout scripts and constraints of release 1.3 are
+frozen, so ``make`` still rebuilds release 1.3 and signs it off with its
+recorded figures. The change is a patch set in ``eco/ref_enable``, which
+make applies in name order to a copy of ``rtl/``, ``tb/``, ``model/``,
+``tests/`` and ``sim/`` under ``build/ref_enable/src``. The patched RTL is
+synthesized by the unchanged synthesis script, and that netlist is the ECO's
+reference for equivalence. The ECO itself is a script on each grade's routed
+release 1.3 database, ``flow/eco_ref_enable.tcl``, which holds the netlist
+change, since no tool computes it.
+
+Function
+~~~~~~~~
+
+A candidate whose pair uses a disabled reference is scored as before and
+kept out of the comparison, as the distance-weighted candidates are while
+distance weighting is not in effect. Review finding E1 rules out judging a
+candidate by the register itself or by a copy taken where the block's first
+candidates reach the selector. The sequencer therefore takes the mask at
+block start, in the register ``blk_ref_enable`` beside the distance-weighting
+enable, and the job carries one enable bit from the decode stage on. The bit
+is computed from the banks that the job's read opens (the D inputs of
+``read_banks``, which are zero in reset) against the block's mask, and it
+follows the job through four sequencer stages and the eleven stages of the
+lane's tag to the selector, where a disabled job sets both pipes' keys to all
+ones. A block whose keys are all ones leaves the running minimum at its
+start value, so its result word has all 48 bits set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 24 30
+
+   * - Register
+     - Bits
+     - Clock gate
+     - Loaded
+   * - ``config_registers.cfg_ref_enable``
+     - 7
+     - ``register_gate``
+     - 0x7F at a core reset, a write of 0x01C with strobe 0
+   * - ``sequencer.blk_ref_enable``
+     - 7
+     - ``block_gate``
+     - at block start
+   * - ``sequencer.decode_enabled`` to ``operand_enabled``
+     - 5
+     - ``job_gate``
+     - every job
+   * - ``lane.enabled_chain``
+     - 11
+     - ``lane_gate``
+     - every job
+
+The slave's write and read decisions change only at 0x01C. A flag of its
+own, ``write_target`` or ``read_target``, is loaded as the slave takes an
+address, true when the address is 0x01C. A write there is then no error, so
+its request is raised and its response is OKAY, and the register loads at
+the write's apply. A read there returns the register with OKAY. The flags
+keep the new decode off the slave's address registers, whose paths into the
+configuration registers hold about 27 ps of setup slack at 1.25 GHz.
+
+Netlist change
+~~~~~~~~~~~~~~
+
+The script finds every register, clock gate, port and net that it changes
+by name and by connection, and each step makes one change of the netlist.
+New cells are RVT. A register's inverted output is used directly wherever
+an inverting gate serves, since the scan flops give QN alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Step
+     - Change
+     - Cells
+   * - address flags
+     - for each side, the compare of the address port with 0x01C, the slave
+       taking it (valid, not busy, out of both resets) and a scan flop on
+       ``axi_clk`` that loads the compare when an address is taken
+     - 20, 2 of them flops
+   * - write response
+     - error and valid D ANDed with the inverted decision on 0x01C, request
+       D ORed with it
+     - 6
+   * - read response
+     - error D cleared and read data D bits 6:0 ORed with the register,
+       when the read of 0x01C is answered
+     - 9
+   * - register
+     - seven scan flops on ``register_gate`` with their next state, 0x7F in
+       a core reset
+     - 32, 7 of them flops
+   * - block mask
+     - seven scan flops on ``block_gate``
+     - 7
+   * - job enable
+     - the enable from the logic on ``read_banks`` D and the mask, and 16
+       scan flops with an inverter between stages
+     - 34, 16 of them flops
+   * - pipe 1
+     - the distance-weighting enable at the tag's last stage is ANDed with
+       the job enable ahead of its loads
+     - 1
+   * - pipe 0
+     - the 48 key registers load all ones through their scan multiplexer:
+       SE is ``scan_en`` OR the inverted enable, and SI the chain link OR
+       NOT ``scan_en``, in four groups by x
+     - 60
+   * - scan links
+     - a buffer at each end of a new link longer than 15 um
+     - 35 and 37
+   * - hold
+     - delay cells of the hold ECO on the new paths, in both modes
+     - 5 and 4
+
+The 1.0 and 1.25 GHz grades take 209 and 210 cells in all, of which 32 are
+scan flops.
+
+The expected size was derived from the patch before the first layout run as
+149 cells: 30 scan flops and 119 gates, with the decode on the slave's
+address registers and an OR gate on each of pipe 0's 48 key inputs. The
+first runs of both grades showed the causes of the later changes. An OR gate
+on a key input cost up to 25 ps of setup in the 1.25 GHz grade even in SLVT,
+against 27 ps of slack, so pipe 0's keys take the mask through the scan
+multiplexer, which adds no gate to the sum's path. An address register's
+output, loaded by the decode, slowed by 29 ps on a configuration path with
+27 ps of slack, so the address is compared at the port into two new flags.
+The new flops' scan links are handed to distant chains by review finding E4,
+and a link of 31 um hung on a crossbar register's functional output cost
+50 ps, so a long link is buffered at both of its ends. The hold ECO was
+estimated at about 50 cells and took 5 and 4. The specification's bound is
+400 cells a grade.
+
+Layout
+~~~~~~
+
+Fill is removed, and every new cell starts on the register that it serves,
+or at the mean of its placed neighbours, and is legalized into free sites
+with every other cell locked, so no cell of the release moves. A signal
+with a buffer tree, such as the core reset, is taken from the copy in the
+tree whose driver has the most setup slack, because loaded at the root the
+core reset slowed the ready outputs by up to 28 ps. A new register hangs on
+a leaf of its clock gate's tree: among the leaves within 40 um of the
+nearest, the one with the fewest new sinks, since seven sinks on one leaf
+of the configuration registers delayed every register on it and cost the
+paths that it launches up to 10 ps. The new flops are handed to the chains
+in turn, each to one of the shortest chains at the link register nearest
+to it, so that the chain lengths stay within one (review finding E4). A
+link register with less than 100 ps of setup slack on the placement
+estimate is passed over, and the chain definitions are written again. Only
+the nets whose pins changed are rerouted, by the incremental global route
+and the detailed router.
+
+Setup is then timed on the extracted wires. Every end keeps its slack from
+before the change less 3 ps for the noise of rerouting, or the setup
+margin, whichever is lower, and a new end keeps the setup margin. An end
+below that gets a faster flavour in place for the cell with the largest
+delay on its worst path, new cells first. A swap keeps the footprint, so no
+cell moves and no wire changes. Hold on the new paths is padded by the
+release's hold ECO with its class margins, in both modes. The ECO's Vt
+recovery then tries every new or swapped cell back in RVT, keeping the
+worst setup slack with the recovery's margin, the total negative slack and
+the worst hold slack (review finding E2). The ECO's database, GDS and
+hand-off views are written as the release's are.
+
+Sign-off
+~~~~~~~~
+
+Each grade's ECO level has its own configuration, ``irkut_cms_ref_enable``
+and ``irkut_cms_1250_ref_enable``, which includes the grade's locked limits
+file, names the patched design and testbench, the ECO's database and the
+patched synthesized netlist, and keeps the release 1.3 database frozen in
+its ports, pins, pin order, outline, placement and clock tree. Its
+``except`` entries name the new registers, which are added clock sinks, and
+the fill cells removed for the new cells. Goals hold the cells moved at 0
+and the cells added at 400. ``make signoff`` rebuilds every level from a
+clean checkout and signs off the base and ECO levels of both grades side by
+side (review finding E3), with the project's own checks on the ECO
+databases as on the base.
+
 Levels
 ------
 
