@@ -60,15 +60,43 @@ def job_text(top, libraries, hints, budget, golden_x):
     return "\n".join(lines) + "\n"
 
 
+# Two netlists with the same registers, as after a functional ECO on a routed
+# database, are compared register by register. A library clock gate stands
+# for the enable of its flops, since the ECO's next state may differ from the
+# synthesized one where the gate is shut.
+def paired_job_text(top, libraries, budget):
+    quoted = ", ".join(f"'{path}'" for path in libraries)
+    lines = [
+        "input_paths: ['in/golden.v', 'in/net.v']",
+        f"verilog_design1_top: '{top}'",
+        f"verilog_design2_top: '{top}'",
+        f"liberty_files: [{quoted}]",
+        "registers: paired",
+        "clock: ['clk']",
+        "control_rule: off",
+        "clock_gates: as_enables",
+        "constants: {scan_en: 0}",
+        "ignored_cells: ['TAPCELL*', 'FILLER*', 'DECAP*']",
+        f"budget_wall_s: {budget}",
+        "threads: 4",
+        "report_json: 'report.json'",
+        "log_file: 'eqcheck.log'",
+    ]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True)
+    parser.add_argument("--stages")
+    parser.add_argument("--golden-netlist", help="compare with this netlist, register by register, instead of the RTL")
     parser.add_argument("--budget", type=int, default=900)
-    parser.add_argument("rtl", nargs="+")
+    parser.add_argument("rtl", nargs="*")
     args = parser.parse_args()
+    if not args.golden_netlist and not (args.stages and args.rtl):
+        parser.error("the RTL and --stages are needed unless --golden-netlist is given")
 
     # The checker refuses paths through links and inputs in its own folder, so it runs in the
     # resolved folder with every input copied one level below.
@@ -77,6 +105,12 @@ def main():
     inputs = work / "in"
     inputs.mkdir(parents=True)
     libraries = kit_libraries()
+
+    if args.golden_netlist:
+        for source, name in ((args.golden_netlist, "golden.v"), (args.netlist, "net.v")):
+            (inputs / name).write_text(without_port(Path(source).read_text(), SCAN_OUTPUTS))
+        (work / "job.yaml").write_text(paired_job_text(args.top, libraries, args.budget))
+        return subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work).returncode
 
     # reference
     command = ["gatesyn", "ref", "--top", args.top, "--remove-port", SCAN_OUTPUTS,

@@ -28,5 +28,13 @@ $(EQUIVALENCE_DIR)/pass: $(EQUIVALENCE_DIR)/inputs.sha
 	grep "Verdict: EQUIVALENT" $(EQUIVALENCE_DIR)/run.log
 	touch $@
 
+# equivalence of a netlist with another that has the same registers
+# arguments: the folder, the netlist, the golden netlist
+define netlist_equivalence
+	tools/eqcheck.py --out $(1)/run --top $(TOP) --netlist $(2) --golden-netlist $(3) > $(1)/run.log 2>&1 \
+		|| { tail -20 $(1)/run.log; exit 1; }
+	grep "Verdict: EQUIVALENT" $(1)/run.log
+endef
+
 .PHONY: eqcheck
 eqcheck: equivalence
