@@ -45,6 +45,7 @@ include tools/tools.mk
 -include scripts/picture.mk
 -include scripts/footprint.mk
 -include scripts/hold_correlation.mk
+include scripts/eco.mk
 
 # The layout's include names its own results; these are the places it is expected to leave them.
 PLACED_DEF ?= $(or $(FLOW_RESULTS),$(BUILD)/flow)/3_place.def
@@ -53,10 +54,11 @@ EQUIVALENCE_NETLIST ?= $(PLACED_NETLIST)
 
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage reruns on an edit and not on a date.
+# Each make hashes into a file of its own, since runs side by side may stamp the same stage.
 %/inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS) | sha256sum > $@.new
-	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@sha256sum $(STAMP_INPUTS) | sha256sum > $@.$$$$.new || { rm -f $@.$$$$.new; exit 1; }; \
+		cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@
 
 # synthesis
 $(SYNTH_DIR)/inputs.sha: STAMP_INPUTS = $(RTL) $(SDC_ALL) $(SYNTH_SCRIPTS) $(wildcard flow/grade_$(GRADE).mk)
@@ -91,14 +93,18 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) synth place flow-check footprint-floorplan equivalence early GRADE=1250
+	$(MAKE) eco-model-test
+	$(MAKE) ci-eco
+	$(MAKE) ci-eco GRADE=1250 ECO_CI_CHECKS=lock,design
 
 # four-state reset run of the RTL
 .PHONY: x-reset
 x-reset:
 	sh tools/$(SIM)_x_reset.sh $(CURDIR)/$(BUILD)/x_reset
 
-# whole rebuild and sign-off, with the project's own checks beside it
-signoff:
+# whole rebuild and sign-off of one grade's release 1.3 level, with the project's own checks beside it
+.PHONY: signoff-base
+signoff-base:
 	$(MAKE) synth
 	$(MAKE) layout
 	$(MAKE) flow-check-final
@@ -110,24 +116,50 @@ signoff:
 	$(MAKE) handoff
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+# One grade's two levels. The ECO's synthesis, layout and checks run beside
+# the release's checks and sign-off, and the ECO's sign-off waits for the
+# release's, so that at most two sign-off runs share the machine's memory.
+LEVEL_LOG = build/signoff_$(NAME).log
+ECO_LEVEL_LOG = build/signoff_$(NAME)_$(ECO).log
+
+.PHONY: signoff-levels
+signoff-levels:
+	mkdir -p build
+	$(MAKE) synth layout > $(LEVEL_LOG) 2>&1 || { tail -n 20 $(LEVEL_LOG); exit 1; }
+	status=0; \
+	$(MAKE) signoff-base >> $(LEVEL_LOG) 2>&1 & release=$$!; \
+	$(MAKE) eco-synth eco-layout eco-checks > $(ECO_LEVEL_LOG) 2>&1; eco=$$?; \
+	wait $$release || status=1; \
+	if [ $$eco -ne 0 ]; then status=1; \
+	else $(MAKE) eco-signoff-run >> $(ECO_LEVEL_LOG) 2>&1 || status=1; fi; \
+	tail -n 1 $(LEVEL_LOG) $(ECO_LEVEL_LOG); exit $$status
+
+# Every level of both grades side by side, and then all four abstracts
+# against each other and against release 1.2's. Each grade runs a sign-off at
+# three jobs beside a tool run at four threads, about 14 of the machine's 15
+# cores. An ECO's sign-off takes six jobs, since by then its grade's release
+# sign-off has ended.
+LEVEL_SIGNOFF_JOBS ?= 3
+LEVEL_ECO_SIGNOFF_JOBS ?= 6
+LEVEL_LEFS = $(foreach level,build build/1250 build/$(ECO) build/1250/$(ECO),$(level)/handoff/$(TOP).lef)
+
+signoff:
+	$(MAKE) eco-source
+	status=0; \
+	for grade in 1000 1250; do \
+		$(MAKE) signoff-levels GRADE=$$grade SIGNOFF_JOBS=$(LEVEL_SIGNOFF_JOBS) \
+			ECO_SIGNOFF_JOBS=$(LEVEL_ECO_SIGNOFF_JOBS) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(MAKE) footprint-grades FOOTPRINT_GRADE_LEFS="$(LEVEL_LEFS) $(FOOTPRINT_RELEASE_LEF)"
+
 # the same, with the release bars, under which nothing may be open and the
 # figures must match runs/signoff.csv
 .PHONY: release
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
-# Both grades with the release bars, side by side, and then their abstracts
-# against each other and against release 1.2's. A release is this one command.
-.PHONY: release-grades
-release-grades:
-	mkdir -p build
-	$(MAKE) release SIGNOFF_JOBS=6 > build/release.log 2>&1 & first=$$!; \
-	$(MAKE) release-1250 SIGNOFF_JOBS=6 > build/release_1250.log 2>&1 & second=$$!; \
-	status=0; wait $$first || status=1; wait $$second || status=1; \
-	tail -n 3 build/release.log build/release_1250.log; exit $$status
-	$(MAKE) footprint-grades
-
-# every target of the 1.25 GHz grade, as in make signoff-1250
+# every target of the 1.25 GHz grade, as in make signoff-base-1250
 %-1250: FORCE
 	$(MAKE) $* GRADE=1250
 

@@ -332,6 +332,17 @@ def main():
         for inst, pin in net["connections"]:
             net_of[(inst, pin)] = net["name"]
     master_of = {c["name"]: c["master"] for c in placed.components}
+    def from_scan_enable(net, depth=64):
+        if net is None or depth == 0:
+            return False
+        for inst, pin in pins_on.get(net, []):
+            if inst == "PIN" and pin == "scan_en":
+                return True
+            if pin == "Y" and re.match(r"^(BUF|INV)", master_of.get(inst, "")):
+                if from_scan_enable(net_of.get((inst, "A")), depth - 1):
+                    return True
+        return False
+
     def reaches(net, source, depth=16):
         # repair may put buffers, delay cells and inverters on a chain's nets, and a link may share an inverter
         # of the functional logic, so the parity is left to the scan shift simulation
@@ -344,6 +355,12 @@ def main():
             if pin == "Y" and re.match(r"^(BUF|HB|INV)", master):
                 if reaches(net_of.get((inst, "A")), source, depth - 1):
                     return True
+            # an OR gate whose other input follows scan_en passes the link while shifting
+            if pin == "Y" and master.startswith("OR2"):
+                inputs = [net_of.get((inst, "A")), net_of.get((inst, "B"))]
+                for link, other in (inputs, inputs[::-1]):
+                    if from_scan_enable(other) and reaches(link, source, depth - 1):
+                        return True
         return False
 
     broken = []

@@ -11,6 +11,7 @@ from pathlib import Path
 CELL = re.compile(r"^(\w+)_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+OR_GATE = re.compile(r"^OR2")
 SIMPLE_NAME = re.compile(r"^[A-Za-z_][A-Za-z0-9_$]*$")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBoOdDhH][0-9a-fA-FxXzZ_]+|\d+|//[^\n]*|/\*.*?\*/|\S", re.S)
 
@@ -152,11 +153,35 @@ class Connectivity:
             if left != right:
                 self.parent[left] = right
         self.loads = {}
+        self.drivers = {}
         for name, (cell, pins) in instances.items():
             for pin, net in pins.items():
                 if isinstance(net, tuple):
                     continue
                 self.loads.setdefault(self.find(net), []).append((name, pin))
+                if pin == "Y":
+                    self.drivers[self.find(net)] = name
+
+    def low_while_shifting(self, net):
+        # NOT scan_en through buffers and inverters, which is 0 in shift mode
+        inversions = 0
+        net = self.find(net)
+        for _ in range(64):
+            if net == self.find("scan_en"):
+                return inversions % 2 == 1
+            name = self.drivers.get(net)
+            if name is None:
+                return False
+            cell, pins = self.instances[name]
+            base = CELL.match(cell)
+            if not base or "A" not in pins:
+                return False
+            if INVERTER.match(base.group(1)):
+                inversions += 1
+            elif not BUFFER.match(base.group(1)):
+                return False
+            net = self.find(pins["A"])
+        return False
 
     def find(self, net):
         while net in self.parent:
@@ -180,6 +205,12 @@ class Connectivity:
                         return inversions
                     cell, pins = self.instances[name]
                     base = CELL.match(cell)
+                    if base and OR_GATE.match(base.group(1)) and pin in ("A", "B") and "Y" in pins:
+                        # an OR gate passes the link while its other input is NOT scan_en
+                        other = pins.get("B" if pin == "A" else "A")
+                        if other is not None and self.low_while_shifting(other):
+                            following.append((self.find(pins["Y"]), inversions))
+                        continue
                     if pin != "A" or not base or "Y" not in pins:
                         continue
                     if BUFFER.match(base.group(1)):
