@@ -10,7 +10,11 @@ notes give what the chip must provide round the block.
 The block is built in two speed grades from the same RTL, floorplan,
 outline, pins and power grid. Both hand off a module ``irkut_cms`` with the
 same ports and the same footprint, and they differ only in their clocks and
-in the figures below.
+in the figures below. From release 1.4 the views handed off are those of
+the reference enable ECO on each grade's release 1.3 database, in
+``build/ref_enable/handoff/`` and ``build/1250/ref_enable/handoff/``
+(section Reference enable, release 1.4). The figures of the sections before
+it are release 1.3's.
 
 .. list-table:: Speed grades
    :header-rows: 1
@@ -900,6 +904,25 @@ on the hand-off netlist and SPEF with the standalone constraints, so it
 still fails on a wrong netlist, parasitics, corner or constraint, but for
 the moved input arcs it no longer tests the writer itself.
 
+Reference enable, release 1.4
+-----------------------------
+
+Release 1.4 adds ``REF_ENABLE`` at 0x01C (interface document, sections
+Selection and Registers). Its reset value, 0x7F, enables every reference,
+and with it the block behaves as release 1.3 did, except that 0x01C answers
+OKAY and reads 0x7F where release 1.3 answered SLVERR. An integrator who
+never writes it sees no other change. Ports, pins, the LEF and the power
+grid are release 1.3's: the ECO moved no cell, and both grades' LEFs are
+equal line for line to release 1.2's.
+
+The ECO added 32 scan flops, which are clock sinks of the trees of their
+clock gates, so ``clk`` reaches 15,429 sinks and ``axi_clk`` 104. Insertion
+and skew of ``clk`` stayed within 0.1 ps of release 1.3's at every corner,
+and ``axi_clk`` within 1.6 ps, and the SRAM clock arrivals moved by 0.2 ps
+at most. The chains hold 1,940 or 1,941 flops. The ECO's timing models are
+written from its own database as release 1.3's were, and its figures of port
+timing and power are those of the release notes.
+
 Software sequence
 -----------------
 
@@ -931,3 +954,10 @@ the write response. To apply new order hints or lambda from a chosen block
 on, software waits for the results of all earlier blocks, writes the
 registers, and then sends the block's command. STATUS shows whether a block
 is being scored, whether a command waits and how many results wait.
+
+REF_ENABLE follows the same rule. A frame whose references exclude some,
+because one duplicates another or error resilience forbids it, writes the
+mask before its first block's command. Every candidate of a block is judged
+with the mask that was in force when the block started, and an applied
+write costs at most eight cycles between two blocks. A block whose result
+has all 48 bits set had no candidate that the mask allowed.

@@ -1,3 +1,12 @@
+Irkut-CMS release 1.4 (in progress)
+===================================
+
+Release 1.4 adds ``REF_ENABLE`` as a functional ECO on release 1.3's
+databases. Both ECO levels are signed off in record runs 48 and 49; the
+release run has not yet ended, so these notes stand for release 1.3 until
+it does. The ECO's figures against release 1.3's are in the run record of
+release 1.4.
+
 Irkut-CMS release 1.3
 =====================
 

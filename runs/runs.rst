@@ -17,7 +17,9 @@ commit of the working tree, to try the pin map before it was frozen. Runs
 32 to 39 were made from the working tree between commits 452eb07 and
 1ab310b while the hold recovery was written, each with the sign-off
 command's slack check on the recovered layout, and their global-route
-overflow was not kept.
+overflow was not kept. Runs 44 to 47 were made from the working tree
+while the reference enable ECO was written, on release 1.3's databases;
+their rows give what decided them.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -467,6 +469,76 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,725
      - `Release 1.3`_
+   * - 44
+     - working tree
+     - both grades, first ECO layouts (149 cells), not signed off
+     - -22.1 and +1.5 at new or masked ends
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.4`_
+   * - 45
+     - working tree
+     - both grades, key mask through the scan multiplexer, ECO sign-off: name clash in the netlist
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.4`_
+   * - 46
+     - working tree
+     - both grades, address flags at the ports; ECO sign-off: equiv and slack pass, slew and port buffers fail
+     - +20.1 and +17.4
+     - 0
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.4`_
+   * - 47
+     - working tree
+     - both grades, scan_en and leaf spread; ECO sign-off without the bench: every run check passes
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.4`_
+   * - 48
+     - bbdabc2
+     - 1.0 GHz ECO level, make eco-layout and eco-checks, sign-off --record, SIGNOFF PASS
+     - +20.1 (sign-off +26.6)
+     - 0
+     - +6.2 (sign-off +3.3)
+     - 
+     - 0
+     - 9,561
+     - `Release 1.4`_
+   * - 49
+     - bbdabc2
+     - 1.25 GHz ECO level, the same, SIGNOFF PASS
+     - +13.9 (sign-off +15.9)
+     - 0
+     - +7.2 (sign-off +6.0)
+     - 
+     - 0
+     - 9,750
+     - `Release 1.4`_
+   * - 50
+     - bbdabc2, 49d1c6c
+     - make release, all four levels; bases and ECO databases equal to runs 42, 43, 48, 49; sign-off not finished
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `Release 1.4`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
@@ -481,3 +553,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _Release 1.1: 11_release_1_1.rst
 .. _Release 1.2: 12_release_1_2.rst
 .. _Release 1.3: 13_release_1_3.rst
+.. _Release 1.4: 14_reference_enable.rst
