@@ -1,11 +1,128 @@
-Irkut-CMS release 1.4 (in progress)
-===================================
+Irkut-CMS release 1.4
+=====================
 
-Release 1.4 adds ``REF_ENABLE`` as a functional ECO on release 1.3's
-databases. Both ECO levels are signed off in record runs 48 and 49; the
-release run has not yet ended, so these notes stand for release 1.3 until
-it does. The ECO's figures against release 1.3's are in the run record of
-release 1.4.
+Release 1.4 adds the reference enable register ``REF_ENABLE`` at 0x01C, with
+which the encoder's firmware can leave references out of the search frame
+by frame. It is a functional ECO on the signed-off release 1.3 database of
+each grade: the RTL under ``rtl/`` and the layout flow are those of release
+1.3, the change stands in ``eco/ref_enable`` as patches to a copy of the
+RTL, the testbench and the reference model, and ``flow/eco_ref_enable.tcl``
+makes it on the routed database. All four levels (the release 1.3 base and
+the ECO of each grade) were signed off by one ``make release`` in a fresh
+clone of commit 76a3c50, run 51, which rebuilt every level from its sources
+to GDS, ran the project's own checks and the hand-off on each, ran the
+sign-off command with the release bars, and compared the four LEFs with
+release 1.2's. Every level gave SIGNOFF PASS. The run's record is
+``runs/14_reference_enable.rst``.
+
+Changes from release 1.3
+------------------------
+
+* ``REF_ENABLE`` (bits 6:0 in AV1 reference order) is reset to 0x7F by a
+  core reset and kept by an AXI reset alone. Release 1.3 answered SLVERR at
+  this address. A candidate whose pair uses a disabled reference is scored
+  but never selected, and a block with no selectable candidate returns all
+  48 result bits set (interface document, sections Scoring and Registers).
+* The sequencer captures the mask at block start and carries it with each
+  job, so a write takes effect between blocks.
+* At its reset value the block behaves as release 1.3 did, so nothing
+  changes for an integrator who never writes the register.
+* The hand-off views are the ECO's, in ``build/ref_enable/handoff/`` and
+  ``build/1250/ref_enable/handoff/``. The footprint is unchanged: the four
+  LEFs are equal line for line to release 1.2's.
+
+Before and after
+----------------
+
+Release 1.3's figures are those of runs 42 and 43, release 1.4's those of
+run 51. Setup and hold slack, the cell changes, power and the frozen check
+are the sign-off command's, the rest come from the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.3
+     - 1.0 GHz, 1.4
+     - 1.25 GHz, 1.3
+     - 1.25 GHz, 1.4
+   * - cells added, removed, resized, moved (target 400 added, 0 moved)
+     - 
+     - 210, 0, 0, 0
+     - 
+     - 209, 0, 7, 0
+   * - nets rerouted
+     - 
+     - 448
+     - 
+     - 416
+   * - setup at SS, functional and shift (target +21.6 and +10.9 ps)
+     - +26.6, +411.6 ps
+     - +26.6, +411.6 ps
+     - +15.9, +405.5 ps
+     - +15.9, +405.2 ps
+   * - hold at FF, functional and shift
+     - +5.6, +5.6 ps
+     - +3.3, +3.3 ps
+     - +6.0, +6.0 ps
+     - +6.0, +6.0 ps
+   * - standard cells, routed
+     - 55,103
+     - 55,313
+     - 56,432
+     - 56,641
+   * - standard-cell area
+     - 9,535.2 um2
+     - 9,561.1 um2
+     - 9,724.5 um2
+     - 9,750.3 um2
+   * - RVT and SLVT share, before and after the ECO's recovery
+     - 95.99%, 0.54%
+     - 96.00%, 0.53% (both)
+     - 92.51%, 0.88%
+     - 92.44% and 92.52%, 0.88%
+   * - leakage at TT of the standard cells
+     - 13.3 uW
+     - 13.3 uW
+     - 20.0 uW
+     - 20.1 uW
+   * - workload power
+     - 91.63 mW
+     - 91.67 mW
+     - 116.01 mW
+     - 116.07 mW
+   * - clock insertion at SS, TT, FF
+     - 333.5, 254.9, 212.2 ps
+     - 333.4, 254.8, 212.2 ps
+     - 340.1, 264.5, 222.4 ps
+     - 340.1, 264.5, 222.4 ps
+   * - clock skew over registers and macros, SS, TT, FF
+     - 49.4, 37.5, 32.4 ps
+     - 49.4, 37.5, 32.4 ps
+     - 51.1, 40.3, 35.1 ps
+     - 51.1, 40.3, 35.1 ps
+   * - scan chains
+     - 8 of 1,936 to 1,937
+     - 8 of 1,940 to 1,941
+     - 8 of 1,936 to 1,937
+     - 8 of 1,940 to 1,941
+   * - static IR drop, worst rail (estimate)
+     - 0.51%
+     - 0.51%
+     - 0.63%
+     - 0.63%
+
+Known limitations of release 1.4
+--------------------------------
+
+* The ECO's final netlist is proved equal to the patched RTL in two steps,
+  against the patched synthesized netlist register by register and that
+  netlist against the RTL, since the direct proof found no relation within
+  its budget.
+* Hold at FF in the 1.0 GHz ECO is +3.3 ps, at a new scan link.
+* Pipe 0's key registers take the mask through their scan multiplexer, so
+  their SE pins carry a functional signal in capture mode.
+* The limitations of release 1.3 below stand.
 
 Irkut-CMS release 1.3
 =====================

@@ -131,10 +131,13 @@ The new flops went to the chains in turn, and the chains hold 1,940 and
 Record runs
 -----------
 
-Runs 48 and 49 were ``make eco-layout`` and ``make eco-checks`` in the
-working build of commit bbdabc2, on release 1.3's databases (final DEF MD5
-sums as above), then the sign-off command with ``--record`` on each ECO
-level. Both gave SIGNOFF PASS: 30 checks passed, and antenna, rebuilt,
+Runs 48 and 49 were ``make eco-layout`` and ``make eco-checks`` in a
+working build, on release 1.3's databases (final DEF MD5 sums as above),
+then the sign-off command with ``--record`` on each ECO level. They were
+made on an earlier machine of the same kind, whose commits were lost when
+it was replaced. Their files were committed again as c0ea634 to 76a3c50,
+and the release run below rebuilt both ECO databases from them byte for
+byte. Both gave SIGNOFF PASS: 30 checks passed, and antenna, rebuilt,
 levels and record had nothing to judge. Every project check passed on both
 ECO databases: the floorplan and scan check, the hold report, the clock
 check at SS, TT and FF, the scan shift simulation through all eight chains,
@@ -222,11 +225,60 @@ paths of both grades are release 1.3's.
 The release run
 ---------------
 
-``make release`` was started in a fresh clone of bbdabc2 (run 50). It
-rebuilt both bases to the release 1.3 DEFs (MD5 sums as above) and both ECO
-databases to the DEFs of runs 48 and 49, byte for byte, and all the
-project's checks on both ECO levels passed. The clone was moved to 49d1c6c,
-which adds only these figures to ``runs/signoff.csv``, before its ECO
-sign-offs began. The base sign-offs at three jobs each were still running
-when this record was written, so release 1.4 is not yet made and not
-tagged.
+``make release`` was first started on the earlier machine (run 50). It
+rebuilt both bases and both ECO databases to the DEFs above, and stopped in
+its base sign-offs when that machine was replaced.
+
+Run 51 was ``make release`` in a fresh clone of 76a3c50 on the new machine,
+with the release bars: the four levels side by side, each with its
+project checks, then the footprint check of all four LEFs against release
+1.2's. It rebuilt the bases to release 1.3's final DEFs
+(``98c3c4aa80f683f028f475b2b6fdb8c0`` and
+``f7aee1905398c6e3a82343a57a14aef7``) and the ECO databases to those of
+runs 48 and 49 (``04e9bbf91c9668eba53ef2e2341afe68`` and
+``e209235bec752f0e5fe72e9fea2efb87``), byte for byte, and every level gave
+SIGNOFF PASS (routed pictures of both ECO layouts below)::
+
+    irkut_cms                  SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    irkut_cms_1250             SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    irkut_cms_ref_enable       SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, levels
+    irkut_cms_1250_ref_enable  SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt, levels
+    frozen (both ECO levels): 7 of 7 items passed; goals: cells_moved 0 (at most 0),
+        cells_added 210 and 209 (at most 400), setup 0.026592 and 0.015855 ns (at least 0.0216 and 0.0109)
+    footprint: four LEFs and release 1.2's equal line for line (6431 lines), 0 failed
+
+The ECO levels now pass ``record`` too (19 of 19 items, against the
+figures of runs 48 and 49 in ``runs/signoff.csv``), which had nothing to
+judge in runs 48 and 49. Every figure that ``runs/signoff.csv`` keeps for
+the four levels (from runs 42, 43, 48 and 49) came out equal to the six
+digits kept there. The sustained workload with a mask written between blocks measured
+2,048 cycles a block, and 2,056 for a block that follows an applied write,
+within the eight cycles that the interface allows a configuration write.
+
+The whole run took 1 hour 42 minutes: the four layouts 8 minutes, the base
+sign-offs at three jobs beside the ECO's checks 55 minutes, and the ECO
+sign-offs at six jobs 37 minutes. Release 1.4 is tagged ``v1.4`` on the commit that records this run. CI (``.ci/run`` with
+an empty HOME and a plain PATH, in a fresh clone of 76a3c50, beside the
+release run) passed in 19 minutes 23 seconds.
+
+Not checked or weak
+-------------------
+
+* The ECO's final netlist is proved equal to the patched RTL in two steps,
+  since the direct proof found no relation within its budget.
+* Hold at FF in the 1.0 GHz ECO is +3.3 ps in sign-off, at a new scan
+  link that the flow read at its 6 ps margin.
+* Pipe 0's key registers take the mask through their scan multiplexer, so
+  their SE pins carry a functional signal in capture mode.
+* The layout stages are redone by date, not by content.
+* Release 1.3's own limitations stand (integration notes, section Known
+  limitations): the SRAM models are typical only, DRC ran on 135 of 672
+  windows, and there is no device-level LVS.
+
+.. image:: images/run51_layout.png
+   :width: 400
+   :alt: routed 1.0 GHz ECO layout of run 51
+
+.. image:: images/run51_1250_layout.png
+   :width: 400
+   :alt: routed 1.25 GHz ECO layout of run 51

@@ -19,7 +19,10 @@ commit of the working tree, to try the pin map before it was frozen. Runs
 command's slack check on the recovered layout, and their global-route
 overflow was not kept. Runs 44 to 47 were made from the working tree
 while the reference enable ECO was written, on release 1.3's databases;
-their rows give what decided them.
+their rows give what decided them. Runs 44 to 50 were made on an earlier
+machine of the same kind, whose commits were lost when it was replaced.
+Their files were committed again as c0ea634 to 76a3c50, and run 51 rebuilt
+the ECO databases of runs 48 and 49 from them byte for byte.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -510,7 +513,7 @@ RTL changes need a reason from a report, a review or a failing test.
      - 
      - `Release 1.4`_
    * - 48
-     - bbdabc2
+     - not kept
      - 1.0 GHz ECO level, make eco-layout and eco-checks, sign-off --record, SIGNOFF PASS
      - +20.1 (sign-off +26.6)
      - 0
@@ -520,7 +523,7 @@ RTL changes need a reason from a report, a review or a failing test.
      - 9,561
      - `Release 1.4`_
    * - 49
-     - bbdabc2
+     - not kept
      - 1.25 GHz ECO level, the same, SIGNOFF PASS
      - +13.9 (sign-off +15.9)
      - 0
@@ -530,14 +533,25 @@ RTL changes need a reason from a report, a review or a failing test.
      - 9,750
      - `Release 1.4`_
    * - 50
-     - bbdabc2, 49d1c6c
-     - make release, all four levels; bases and ECO databases equal to runs 42, 43, 48, 49; sign-off not finished
+     - not kept
+     - make release, all four levels; bases and ECO databases equal to runs 42, 43, 48, 49; stopped in its base sign-offs when the machine was replaced
      - 
      - 
      - 
      - 
      - 0
      - 
+     - `Release 1.4`_
+
+   * - 51
+     - 76a3c50
+     - make release, all four levels, SIGNOFF PASS at each; bases and ECO databases equal to runs 42, 43, 48, 49
+     - +20.1 and +13.9 (sign-off +26.6 and +15.9)
+     - 0
+     - +6.2 and +7.2 (sign-off +3.3 and +6.0)
+     - 
+     - 0
+     - 9,561 and 9,750
      - `Release 1.4`_
 
 .. _First placement: 01_first_placement.rst
