@@ -387,7 +387,7 @@ design.
      - ``make signoff`` rebuilds and signs off the base and ECO levels of
        both grades side by side. Each grade's own targets stay for daily
        work.
-     - the release run of ``make signoff`` from a clean checkout
+     - the release run of ``make signoff`` from a clean checkout (run 51)
    * - E4
      - Stitching each new flop into its nearest chain puts the new
        registers, which are placed together, on one or two chains, so one

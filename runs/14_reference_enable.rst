@@ -99,7 +99,10 @@ The final script adds 204 cells in the 1.0 GHz grade and 206 in the 1.25
 GHz grade before hold repair: 32 scan flops, the gates of the flags, the
 responses, the register, the mask, the job enable and the key mask, and 35
 and 37 link buffers. It reroutes 393 and 398 nets. The release's hold ECO
-adds 6 and 3 delay cells (scan links and one functional end). Setup needed
+adds 6 and 3 delay cells. In the 1.0 GHz grade they pad four scan links,
+three of them at new flops, and the AXI port ends ``axi_wdata[3]`` and
+``axi_araddr[1]``, each up to 0.1 ps short of its 16 ps margin. In the 1.25
+GHz grade they pad three scan links at new flops. Setup needed
 no swap in the 1.0 GHz grade. In the 1.25 GHz grade 630 ends were already
 under the 40 ps setup margin before the change, and 56 cells on paths that
 the change slowed took a faster flavour in place, 49 of them cells of the
