@@ -264,6 +264,14 @@ sign-offs at six jobs 37 minutes. Release 1.4 is tagged ``v1.4`` on the commit t
 an empty HOME and a plain PATH, in a fresh clone of 76a3c50, beside the
 release run) passed in 19 minutes 23 seconds.
 
+Run 52 was ``make signoff`` in a fresh clone of fae78ec, the commit that
+first recorded run 51 and differs from 76a3c50 only in records, documents
+and pictures. It rebuilt the same four final DEFs byte for byte, every
+level gave SIGNOFF PASS (30, 30, 31 and 31 checks passed), the project's
+checks and the footprint check of the four LEFs passed, and every sign-off
+figure equalled run 51's but for the bench's simulation time. It took 1
+hour 52 minutes.
+
 Not checked or weak
 -------------------
 

@@ -553,6 +553,16 @@ RTL changes need a reason from a report, a review or a failing test.
      - 0
      - 9,561 and 9,750
      - `Release 1.4`_
+   * - 52
+     - fae78ec
+     - make signoff, all four levels, SIGNOFF PASS at each; databases and sign-off figures equal to run 51
+     - +20.1 and +13.9 (sign-off +26.6 and +15.9)
+     - 0
+     - +6.2 and +7.2 (sign-off +3.3 and +6.0)
+     - 
+     - 0
+     - 9,561 and 9,750
+     - `Release 1.4`_
 
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
