@@ -1,5 +1,8 @@
+# The ECO level carries the reference enable and then the write hold, each
+# a patch set of its own, on release 1.3.
 ECO := ref_enable
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_CHANGES := ref_enable write_hold
+ECO_PATCHES := $(foreach change,$(ECO_CHANGES),$(sort $(wildcard eco/$(change)/*.patch)))
 
 # patched copy, shared by the grades
 ECO_SRC := build/$(ECO)/src
@@ -41,11 +44,13 @@ eco-synth: eco-source
 	test -n "$(ECO_RTL)"
 	$(MAKE) synth BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)"
 
-# The patched bench runs in the copy, with its own build folder there. Until
-# the bench's patch exists the copy holds the release 1.3 bench, which would
-# pass without testing REF_ENABLE, so every run of the bench stops instead.
+# The patched bench runs in the copy, with its own build folder there. A
+# change without its bench patch would leave a bench that passes without
+# testing it, so every run of the bench stops instead.
 eco-bench-ready:
-	@test -f eco/$(ECO)/tb.patch || { echo "eco/$(ECO)/tb.patch is missing, so the patched bench can't run" >&2; exit 1; }
+	@for change in $(ECO_CHANGES); do \
+		test -f eco/$$change/tb.patch || { echo "eco/$$change/tb.patch is missing, so the patched bench can't run" >&2; exit 1; }; \
+	done
 
 eco-bench: eco-source eco-bench-ready
 	$(MAKE) -C $(ECO_SRC) -f tb/bench.mk bench

@@ -49,18 +49,23 @@ name = "apply_any_phase"
 build = "patch -s -p1 -F 0 -d build/ref_enable/src < tests/faults/apply_any_phase.patch"
 fails = "bench"
 
+[[fault]]
+name = "start_without_hold"
+build = "patch -s -p1 -F 0 -d build/ref_enable/src < tests/faults/start_without_hold.patch"
+fails = "bench"
+
 # Release 1.3's signed-off layout of the grade, as DEF because the sign-off
 # command can't read the router's database. The ECO's new cells go into
 # free sites, where the fill that it takes out is not counted as placement.
-# Its 32 new registers are sinks added to the clock tree.
+# Its 33 new registers are sinks added to the clock tree.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["config_registers.cfg_ref_enable*", "config_registers.write_target*", "config_registers.read_target*",
           "sequencer.blk_ref_enable*", "sequencer.decode_enabled*", "sequencer.issue_enabled*",
           "sequencer.cross_enabled*", "sequencer.select_enabled*", "sequencer.operand_enabled*",
-          "lane.enabled_chain*"]
-reason = "the reference enable's registers, flags and job enable stages are new scan flops on the clock gates of the logic they belong to"
+          "lane.enabled_chain*", "config_registers.slave.write_held*"]
+reason = "the reference enable's registers, flags and job enable stages, and the write hold's copy of the slave's state, are new scan flops on the clock gates of the logic they belong to"
 
 [[goal]]
 figure = "cells_moved"
