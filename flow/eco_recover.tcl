@@ -56,7 +56,13 @@ close $file
 set candidates {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![string match $::env(ECO_CELL_PREFIX)_* $name] && [lsearch -exact $touched $name] < 0} {
+  set new_cell 0
+  foreach prefix $::env(ECO_CELL_PREFIX) {
+    if {[string match ${prefix}_* $name]} {
+      set new_cell 1
+    }
+  }
+  if {!$new_cell && [lsearch -exact $touched $name] < 0} {
     continue
   }
   set master [[$inst getMaster] getName]

@@ -1,10 +1,12 @@
-# reference enable ECO on the grade's release 1.3 database
+# reference enable and write hold ECO on the grade's release 1.3 database
 ECO_BASE_RESULTS_DIR := $(FLOW_RESULTS)
 ECO_BASE_ODB := $(ECO_BASE_RESULTS_DIR)/6_final.odb
 ECO_BASE_CHAINS := $(ECO_BASE_RESULTS_DIR)/scan_chains_final.txt
-ECO_LAYOUT_SCRIPTS := $(addprefix $(FLOW_DIR)/,run.tcl eco_ref_enable.tcl libraries.tcl)
+ECO_LAYOUT_SCRIPTS := $(addprefix $(FLOW_DIR)/,run.tcl eco_ref_enable.tcl eco_write_hold.tcl libraries.tcl)
 ECO_HOLD_SCRIPTS := $(addprefix $(FLOW_DIR)/,run.tcl eco.tcl eco_setup_slack.tcl hold_pad.tcl libraries.tcl)
 ECO_CELL_PREFIX := eco_ref_enable
+# the names of the cells that the two changes add, which the recovery may swap
+ECO_NEW_CELLS := eco_ref_enable eco_write_hold
 
 # A scan link longer than the reach gets a buffer, and one whose register
 # has less setup slack than the floor is passed over. A new register takes
@@ -56,7 +58,7 @@ $(ECO_FLOW)/7_hold.def $(ECO_FLOW)/7_hold.v: $(ECO_FLOW)/7_hold.odb
 # Vt recovery of the new and touched cells
 $(ECO_FLOW)/7_recover.odb: $(ECO_FLOW)/7_hold.odb $(ECO_FLOW)/7_eco_resized.txt $(FUNC_SDC) \
 		$(addprefix $(FLOW_DIR)/,run.tcl eco_recover.tcl libraries.tcl)
-	CORNERS="$(REPAIR_CORNERS) TT" FUNC_SDC=$(FUNC_SDC) RESULTS=$(ECO_FLOW) ECO_CELL_PREFIX=$(ECO_CELL_PREFIX) \
+	CORNERS="$(REPAIR_CORNERS) TT" FUNC_SDC=$(FUNC_SDC) RESULTS=$(ECO_FLOW) ECO_CELL_PREFIX="$(ECO_NEW_CELLS)" \
 		STAGE=$(FLOW_DIR)/eco_recover.tcl $(PNR) $(FLOW_DIR)/run.tcl > $(ECO_FLOW)/7_recover.log 2>&1 \
 		|| { tail -30 $(ECO_FLOW)/7_recover.log; exit 1; }
 	grep "^recover:" $(ECO_FLOW)/7_recover.log

@@ -373,6 +373,8 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
   }
 }
 
+source $::env(FLOW_DIR)/eco_write_hold.tcl
+
 # places
 # Every new cell starts at the mean of the placed pins on its nets, in a
 # few passes so that a cell between new cells follows them, and the
