@@ -156,11 +156,12 @@ Resets
 
 ``rst_n`` and ``aresetn`` are asynchronous and active low, and are
 synchronized inside, so the chip may drive them from its reset controller
-without timing them to ``clk``. The wire from each pin to the first stage
-of its synchronizer is bounded to 500 ps inside the block. ``clk`` must run
-while a reset is asserted. How long a reset takes to act, and when the ports
-respond after it, are given in the interface document, section Clocks and
-resets.
+without timing them to ``clk``. Each must be held asserted for at least
+three ``clk`` cycles. A shorter pulse may be ignored. The wire from each pin
+to the first stage of its synchronizer is bounded to 500 ps inside the
+block. ``clk`` must run while a reset is asserted. How long a reset takes to
+act, and when the ports respond after it, are given in the interface
+document, section Clocks and resets.
 
 At power-up both resets are asserted together, with the neighbour's AXI
 master also in reset, and are released together. Software then writes the
@@ -170,7 +171,8 @@ Either reset may later be asserted alone:
 
 * A core reset clears the queues, the blocks in flight and the configuration
   registers other than the rate tables. Software resends the commands whose
-  results did not arrive and the loads that were not confirmed, and writes
+  results did not arrive and every load accepted after the command of the
+  last block whose result arrived, and writes
   CONTROL, LAMBDA and the order hints again. Bank contents, the rate tables
   and an AXI write waiting to be applied are kept.
 * An AXI reset drops a write waiting to be applied without a response, so

@@ -19,16 +19,18 @@ high in each ``clk`` cycle that ends on an ``axi_clk`` rising edge, so a
 neighbour on ``clk`` samples and drives the AXI ports in those cycles.
 
 ``rst_n`` (core) and ``aresetn`` (AXI) are asynchronous, active low, and
-synchronized inside. The synchronized resets enter and leave their asserted
-state only on ``axi_clk`` edges, so a reset takes effect within five ``clk``
-cycles of its assertion, and the logic leaves reset within five ``clk`` cycles
-of the deassertion. While both resets are asserted, the divider's gate is
-held open so that the AXI logic takes its reset on every ``clk`` edge, and
-``aclk_phase`` is held low. When they are released the divider starts from a
-fixed phase, and ``aclk_phase`` pulses again from the second ``axi_clk`` edge
-after the release, when the AXI logic is out of reset. A neighbour therefore
-never sees two AXI edges less than 2 ns apart. A reset of one domain alone
-does not move the phase of ``axi_clk``.
+synchronized inside. Each must be held asserted for at least three ``clk``
+cycles. A shorter pulse may be ignored. The synchronized resets enter and
+leave their asserted state only on ``axi_clk`` edges, so a reset takes
+effect within five ``clk`` cycles of its assertion, and the logic leaves
+reset within five ``clk`` cycles of the deassertion, counted from the first
+``clk`` rising edge after the pin changes. While both resets are asserted,
+the divider's gate is held open so that the AXI logic takes its reset on
+every ``clk`` edge, and ``aclk_phase`` is held low. When the first of them
+is released the divider starts from a fixed phase, and ``aclk_phase`` pulses
+again from the second ``axi_clk`` edge after that release. A neighbour
+therefore never sees two AXI edges less than 2 ns apart. A reset of one
+domain alone does not move the phase of ``axi_clk``.
 
 Ports
 -----
@@ -327,12 +329,12 @@ and ORDER_HINT_BITS is not 0. When it is not, the odd candidates are scored
 but can never be selected. In the same way, a candidate whose pair uses a
 reference that is disabled in REF_ENABLE is scored but can never be selected.
 
-A block none of whose candidates can be selected returns the result word with
-all 48 bits set. No selectable candidate gives this word, because every cost
-is below 2^39 + 2^28 (256 x 1,047,552 plus LAMBDA x rate, at most
-(2^24 - 1) x 7 x 4,095), so its bits 39:0 are never all set. This happens when
-REF_ENABLE is 0, or when it leaves a single reference enabled, since no pair
-uses one reference twice.
+A block none of whose candidates can be selected returns the result word
+with all 48 bits set. No selectable candidate gives this word, because every
+cost is below 2^39 + 2^28 (256 x 1,047,552 plus LAMBDA x rate, at most (2^24
+- 1) x 7 x 4,095), so its bits 39:0 are never all set. This happens whenever
+no pair has both of its references enabled, for example when REF_ENABLE is 0
+or leaves a single reference enabled.
 
 Reference rates
 ~~~~~~~~~~~~~~~
@@ -437,8 +439,11 @@ Registers
 The registers are 32 bits wide at word addresses. Bytes whose ``axi_wstrb``
 bit is low keep their value. Reserved bits read as 0 and ignore writes. An
 address that is not in the table, including one whose bits 1:0 are not 0,
-gets the SLVERR response, and so does a write to a read-only register. Other
-accesses get OKAY. The slave serves one write and one read at a time.
+gets the SLVERR response, and so does a write to a read-only register. A
+write that gets SLVERR changes nothing and is answered without waiting for a
+block boundary. Other accesses get OKAY. The slave serves one write and one
+read at a time. A read returns the register as it is one ``axi_clk`` cycle
+after its address is accepted.
 
 .. list-table::
    :header-rows: 1
@@ -455,8 +460,9 @@ accesses get OKAY. The slave serves one write and one read at a time.
    * - 0x004
      - STATUS
      - RO
-     - bit 0: a block is being scored; bit 1: a command waits in the
-       queue; bits 3:2: results waiting in the result queue
+     - bit 0: a block is in flight, from its start until its result is
+       written; bit 1: a command waits in the queue, whether or not its
+       words are loaded; bits 3:2: results waiting in the result queue
    * - 0x008
      - CONTROL
      - RW
@@ -522,11 +528,13 @@ These are the cases where requests meet on one address or resource.
 4. Two loads to one address: the later accepted one stands.
 5. A configuration write is applied between two blocks, so every candidate
    of a block is scored and selected with one configuration, REF_ENABLE
-   included. While a write waits, no
-   block starts. The apply falls in a core cycle that ends on an
-   ``axi_clk`` edge, and ``axi_bvalid`` rises at that edge. A read returns the
-   registers as they are, so it does not see a write that has not been
-   applied.
+   included. A write waits from the ``axi_clk`` edge at which its address
+   and data have both been accepted until it is applied, or until its
+   response if it gets SLVERR. While a write waits, no block starts. While
+   no block is being scored, a write is applied within four cycles of its
+   acceptance. The apply falls in a core cycle that ends on an ``axi_clk``
+   edge, and ``axi_bvalid`` rises at that edge. A read does not see a write
+   that has not been applied.
 6. An AXI read and write to one register in the same ``axi_clk`` cycle: the
    read returns the value before the write.
 7. Results and commands: results leave in command order. A block starts only
@@ -537,12 +545,13 @@ These are the cases where requests meet on one address or resource.
 Resets
 ------
 
-A core reset alone clears the command queue, the slot state, the load
-paths, the sequencer, the pipes, the selector, the result queue and the
-registers other than the rate tables. Loads that were accepted but not yet
-written may or may not be written. The bank contents are kept. An AXI write
-that was accepted and not yet applied is kept, and is applied after the core
-reset ends, before any block starts. Its response then follows.
+A core reset alone clears the command queue, the slot state, the load paths,
+the sequencer, the pipes, the selector, the result queue and the registers
+other than the rate tables. Loads that were accepted but not yet written may
+or may not be written. Loads accepted before the command of a block whose
+result has arrived are in the banks. The bank contents are kept. An AXI
+write that was accepted and not yet applied is kept, and is applied after
+the core reset ends, before any block starts. Its response then follows.
 
 An AXI reset alone returns the AXI slave to idle and drops a write that has
 not been applied, without a response. A write whose apply falls in the same
@@ -561,5 +570,6 @@ Throughput
 
 With two scoring pipes a block takes 2,048 cycles. Blocks follow each other
 without a gap while the next command is waiting, its words are loaded, the
-result queue has room and no configuration write is pending. An applied
-configuration write costs at most eight cycles between two blocks.
+result queue has room and no configuration write waits. An applied
+configuration write costs at most eight cycles between two blocks, and a
+write that gets SLVERR delays a block start by at most two cycles.
