@@ -353,8 +353,16 @@ the request and raises the response. The rate tables and configuration
 registers therefore change only at ``axi_clk`` edges, and the constraints
 give the paths from the slave's write registers into the tables, and from
 the tables into the read data register, two core cycles. An assertion in
-the configuration registers fails on an apply in any other cycle. No block
-starts while a write is pending. After an
+the configuration registers fails on an apply in any other cycle.
+
+The slave raises its request at the ``axi_clk`` edge after the one that
+accepts a write, where it decides the response. Block starts are therefore
+held by a register of the slave's own, ``write_held``, which is set at the
+accepting edge and cleared with the response, and not by the request. A
+write that gets SLVERR is answered at the deciding edge, so it holds starts
+for at most two cycles. The apply still waits for the request, so every
+apply falls at least two core cycles after the slave's write registers
+load, which the rate tables' two-cycle paths need. After an
 apply the sequencer waits four cycles, during which the weights unit
 recomputes the distance weight and the equal-distance flag of every pair,
 and then starts the next block.
@@ -1439,6 +1447,62 @@ and the cells added at 400. ``make signoff`` rebuilds every level from a
 clean checkout and signs off the base and ECO levels of both grades side by
 side (review finding E3), with the project's own checks on the ECO
 databases as on the base.
+
+Write hold ECO
+--------------
+
+Release 1.5 holds block starts from the edge that accepts a configuration
+write, as the interface document requires (section Ordering, rule 5). The
+release 1.3 level, which the ECO starts from, holds them only from the
+slave's request, two core cycles after the acceptance, so a block starting
+in those cycles is scored without the write.
+
+The change is the patch set ``eco/write_hold``, which make applies after
+``eco/ref_enable`` to the same copy, so the copy, its synthesized netlist
+and its bench carry both changes. Its netlist change is
+``flow/eco_write_hold.tcl``, which the reference enable ECO's script runs
+after its own changes and before it places the new cells. Both changes
+therefore share one placement, clock, route, repair, hold ECO and recovery,
+and one ECO level a grade, whose configurations keep their names.
+
+Function
+~~~~~~~~
+
+``write_held`` loads the next state of the three slave registers that
+describe an accepted write: both halves held (``address_full`` and
+``data_full``) and no response (``response_valid`` low). The sequencer's
+start term takes ``write_held`` in place of the request, and the apply keeps
+the request, so applies keep their edges. In the netlist the start logic
+reads the request through one load of the request's buffer tree. The
+script finds it as the only load whose logic cone reaches
+``sequencer.walk_valid``, and stops if that load also reaches the
+configuration registers' clock gate or shares an end with another load. The
+load moves to the new register's output. The register's next state is the
+AND of the logic on the D pins of ``address_full`` and ``data_full`` with
+the inverted logic on the D pin of ``response_valid``, taken ahead of any
+delay cells there. The register sits on the request's register, beside the
+start logic, on a leaf of the divider's clock gate, and joins a scan chain
+by the rule of review finding E4.
+
+The expected size, derived before the first layout run from a patch that
+ORed the three registers into the start, was three gates. Those registers
+sit by the AXI pins, 66 um from the start logic, and in that run the gates
+missed setup at 1.25 GHz by 9.7 ps after every swap. The register copy
+costs three cells too: one scan flop, an inverter and an AND3 for its next
+state, which has the AXI cycle less the port's budget from the ports, as
+the slave's own registers have. Its inverted output has the start load's
+polarity, so the load takes it without a gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Step
+     - Change
+     - Cells
+   * - write hold
+     - ``write_held`` with its next state, and the start load moved to it
+     - 3, 1 of them a flop
 
 Levels
 ------
