@@ -134,8 +134,9 @@ signoff-levels:
 	else $(MAKE) eco-signoff-run >> $(ECO_LEVEL_LOG) 2>&1 || status=1; fi; \
 	tail -n 1 $(LEVEL_LOG) $(ECO_LEVEL_LOG); exit $$status
 
-# Every level of both grades side by side, and then all four abstracts
-# against each other and against release 1.2's. Each grade runs a sign-off at
+# Every level of both grades side by side, with the patched bench in both
+# pipe configurations beside them, and then all four abstracts against each
+# other and against release 1.2's. Each grade runs a sign-off at
 # three jobs beside a tool run at four threads, about 14 of the machine's 15
 # cores. An ECO's sign-off takes six jobs, since by then its grade's release
 # sign-off has ended.
@@ -145,12 +146,16 @@ LEVEL_LEFS = $(foreach level,build build/1250 build/$(ECO) build/1250/$(ECO),$(l
 
 signoff:
 	$(MAKE) eco-source
+	mkdir -p build
 	status=0; \
 	for grade in 1000 1250; do \
 		$(MAKE) signoff-levels GRADE=$$grade SIGNOFF_JOBS=$(LEVEL_SIGNOFF_JOBS) \
 			ECO_SIGNOFF_JOBS=$(LEVEL_ECO_SIGNOFF_JOBS) & pids="$$pids $$!"; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; exit $$status
+	$(MAKE) eco-bench > build/eco_bench.log 2>&1 & bench=$$!; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	wait $$bench || { tail -n 30 build/eco_bench.log; status=1; }; \
+	tail -n 1 build/eco_bench.log; exit $$status
 	$(MAKE) footprint-grades FOOTPRINT_GRADE_LEFS="$(LEVEL_LEFS) $(FOOTPRINT_RELEASE_LEF)"
 
 # the same, with the release bars, under which nothing may be open and the
