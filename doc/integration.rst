@@ -917,13 +917,26 @@ never writes it sees no other change. Ports, pins, the LEF and the power
 grid are release 1.3's: the ECO moved no cell, and both grades' LEFs are
 equal line for line to release 1.2's.
 
-The ECO added 32 scan flops, which are clock sinks of the trees of their
-clock gates, so ``clk`` reaches 15,429 sinks and ``axi_clk`` 104. Insertion
+The ECO level adds 33 scan flops, 32 for the reference enable and one for
+the write hold of release 1.5, which are clock sinks of the trees of their
+clock gates, so ``clk`` reaches 15,429 sinks and ``axi_clk`` 105. Insertion
 and skew of ``clk`` stayed within 0.1 ps of release 1.3's at every corner,
-and ``axi_clk`` within 1.6 ps, and the SRAM clock arrivals moved by 0.2 ps
+and ``axi_clk`` within 2.1 ps, and the SRAM clock arrivals moved by 0.2 ps
 at most. The chains hold 1,940 or 1,941 flops. The ECO's timing models are
 written from its own database as release 1.3's were, and its figures of port
 timing and power are those of the release notes.
+
+Write hold, release 1.5
+-----------------------
+
+From release 1.5 a configuration write holds block starts from the
+``axi_clk`` edge that accepts it (interface document, section Ordering,
+rule 5), so software may send a block's command in the same cycle as the
+write, or right after it, without waiting for the response. The hold adds
+no cycle to an applied write, which still costs at most eight cycles
+between two blocks. A write that gets SLVERR holds starts until its
+response, two cycles at most. Ports, pins, the LEF and the power grid are
+unchanged.
 
 Software sequence
 -----------------
@@ -954,7 +967,8 @@ The apply is made in a core cycle that ends on an ``axi_clk`` edge, and
 ``axi_bvalid`` rises at that edge, so waiting for the edge does not delay
 the write response. To apply new order hints or lambda from a chosen block
 on, software waits for the results of all earlier blocks, writes the
-registers, and then sends the block's command. STATUS shows whether a block
+registers, and then sends the block's command, which may follow the last
+write at once. STATUS shows whether a block
 is being scored, whether a command waits and how many results wait.
 
 REF_ENABLE follows the same rule. A frame whose references exclude some,

@@ -1,3 +1,143 @@
+Irkut-CMS release 1.5
+=====================
+
+Release 1.5 holds block starts from the ``axi_clk`` edge that accepts a
+configuration write, so a block whose command follows a write at once is
+scored with that write (interface document, section Ordering, rule 5). In
+releases 1.3 and 1.4 a block could start in the two core cycles after a
+write's acceptance and be scored without it, and a write accepted while
+blocks streamed waited a whole block. The change is a second functional
+ECO on the signed-off release 1.3 database of each grade, made by the same
+stage as the reference enable: the RTL under ``rtl/`` and the layout flow
+are those of release 1.3, the change stands in ``eco/write_hold`` as
+patches to the same copy, applied after ``eco/ref_enable``, and
+``flow/eco_write_hold.tcl`` makes it on the database. All four levels were
+signed off by one ``make release`` in a fresh clone of commit d1d154f, run
+55, which rebuilt every level from its sources to GDS, ran the project's
+own checks, the hand-off and the patched bench in both pipe configurations,
+ran the sign-off command with the release bars, and compared the four LEFs
+with release 1.2's. Every level gave SIGNOFF PASS. The run's record is
+``runs/15_write_hold.rst``.
+
+Changes from release 1.4
+------------------------
+
+* A write holds block starts from the edge that accepts it until it is
+  applied, or until its response if it gets SLVERR. An applied write still
+  costs at most eight cycles between two blocks, and a write that gets
+  SLVERR delays a block start by at most two cycles.
+* The ECO level adds one scan flop, ``config_registers.slave.write_held``,
+  on the AXI clock, with an inverter and an AND3 for its next state.
+* The patched bench checks every block against the writes accepted at or
+  before its command's edge, and also builds with one pipe.
+* The interface document and the integration notes give a least reset
+  pulse of three ``clk`` cycles and close nine other open or wrong
+  sentences (reset timing, SLVERR writes, STATUS bits 0 and 1, read
+  timing, the loads to resend after a core reset, the all-ones result).
+* The hand-off views are the ECO's, as in release 1.4, and the four LEFs
+  are equal line for line to release 1.2's.
+
+Before and after
+----------------
+
+Release 1.4's figures are those of run 51, release 1.5's those of run 55.
+Setup and hold slack, the cell changes, power and the frozen check are the
+sign-off command's, the rest come from the project's scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz, 1.4
+     - 1.0 GHz, 1.5
+     - 1.25 GHz, 1.4
+     - 1.25 GHz, 1.5
+   * - cells added, removed, resized, moved (target 400 added, 0 moved)
+     - 210, 0, 0, 0
+     - 209, 0, 2, 0
+     - 209, 0, 7, 0
+     - 211, 0, 7, 0
+   * - nets rerouted
+     - 448
+     - 450
+     - 416
+     - 424
+   * - setup at SS, functional and shift (target +21.6 and +10.9 ps)
+     - +26.6, +411.6 ps
+     - +26.6, +411.6 ps
+     - +15.9, +405.2 ps
+     - +15.3, +405.1 ps
+   * - hold at FF, functional and shift
+     - +3.3, +3.3 ps
+     - +4.5, +4.5 ps
+     - +6.0, +6.0 ps
+     - +6.0, +6.0 ps
+   * - standard cells, routed
+     - 55,313
+     - 55,312
+     - 56,641
+     - 56,643
+   * - standard-cell area
+     - 9,561.1 um2
+     - 9,561.3 um2
+     - 9,750.3 um2
+     - 9,750.7 um2
+   * - RVT and SLVT share, before and after the ECO's recovery
+     - 96.00%, 0.53% (both)
+     - 96.00%, 0.53% (both)
+     - 92.44% and 92.52%, 0.88%
+     - 92.45% and 92.52%, 0.88%
+   * - leakage at TT of the standard cells
+     - 13.3 uW
+     - 13.3 uW
+     - 20.1 uW
+     - 20.1 uW
+   * - workload power
+     - 91.67 mW
+     - 91.67 mW
+     - 116.07 mW
+     - 116.07 mW
+   * - hold and delay cells (hold report)
+     - 2,513
+     - 2,510
+     - 2,997
+     - 2,997
+   * - clock insertion at SS, TT, FF
+     - 333.4, 254.8, 212.2 ps
+     - 333.4, 254.8, 212.2 ps
+     - 340.1, 264.5, 222.4 ps
+     - 340.2, 264.5, 222.4 ps
+   * - ``axi_clk`` insertion at SS
+     - 320.8 ps
+     - 321.4 ps
+     - 332.6 ps
+     - 332.7 ps
+   * - scan chains
+     - 8 of 1,940 to 1,941
+     - 8 of 1,940 to 1,941
+     - 8 of 1,940 to 1,941
+     - 8 of 1,940 to 1,941
+   * - static IR drop, worst rail (estimate)
+     - 0.51%
+     - 0.51%
+     - 0.63%
+     - 0.63%
+
+Known limitations of release 1.5
+--------------------------------
+
+* The bench's own check bounds a block by its command's edge, which in a
+  stream comes a block ahead of the start, so a block scored without a
+  write accepted after its command is caught only by the write hold test,
+  which bounds each start from the result edges. That bound is loose by
+  the pipeline's latency, about 20 cycles, so a write accepted just after
+  a start and wrongly taken into that block would pass.
+* The bench runs the one-pipe design only in ``make signoff`` and
+  ``make eco-bench``. The sign-off command runs the two-pipe design, and its
+  bench does not see the one-pipe build's parameter, which a define sets.
+* The limitations of release 1.4 below stand, but for the hold at FF of
+  the 1.0 GHz ECO, now +4.5 ps.
+
 Irkut-CMS release 1.4
 =====================
 

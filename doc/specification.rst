@@ -1376,15 +1376,16 @@ an inverting gate serves, since the scan flops give QN alone.
        NOT ``scan_en``, in four groups by x
      - 60
    * - scan links
-     - a buffer at each end of a new link longer than 15 um
-     - 35 and 37
+     - a buffer at each end of a new link longer than 15 um, for the new
+       flops of both changes
+     - 34 and 36
    * - hold
-     - delay cells of the hold ECO, in both modes (scan links, and in the
-       1.0 GHz grade two AXI port ends)
-     - 6 and 3
+     - delay cells of the hold ECO, in both modes (scan links in the shift
+       mode)
+     - 3 and 3
 
-The 1.0 and 1.25 GHz grades take 210 and 209 cells in all, of which 32 are
-scan flops.
+With the write hold (section Write hold ECO), the 1.0 and 1.25 GHz grades
+take 209 and 211 cells in all, of which 33 are scan flops.
 
 The expected size was derived from the patch before the first layout run as
 149 cells: 30 scan flops and 119 gates, with the decode on the slave's
@@ -1398,7 +1399,7 @@ output, loaded by the decode, slowed by 29 ps on a configuration path with
 The new flops' scan links are handed to distant chains by review finding E4,
 and a link of 31 um hung on a crossbar register's functional output cost
 50 ps, so a long link is buffered at both of its ends. The hold ECO was
-estimated at about 50 cells and took 6 and 3. The specification's bound is
+estimated at about 50 cells and took 3 in each grade. The specification's bound is
 400 cells a grade.
 
 Layout

@@ -22,7 +22,9 @@ while the reference enable ECO was written, on release 1.3's databases;
 their rows give what decided them. Runs 44 to 50 were made on an earlier
 machine of the same kind, whose commits were lost when it was replaced.
 Their files were committed again as c0ea634 to 76a3c50, and run 51 rebuilt
-the ECO databases of runs 48 and 49 from them byte for byte.
+the ECO databases of runs 48 and 49 from them byte for byte. Runs 53 and
+54 were made from the working tree while the write hold was written, on
+release 1.3's databases rebuilt by ``make layout``.
 
 The RTL was frozen at commit 157918d, after run 8, and the outline was fixed
 then at 5,115 sites by 852 rows of core (278.37 x 232.20 um of die). Later
@@ -564,6 +566,37 @@ RTL changes need a reason from a report, a review or a failing test.
      - 9,561 and 9,750
      - `Release 1.4`_
 
+   * - 53
+     - a6d59b3
+     - ECO layout of both grades, write hold ORed from the slave's registers; 1.25 GHz hold ECO stopped on setup
+     - +20.6 at the new gates and -9.7
+     - 
+     - not kept and +7.2
+     - 
+     - 0
+     - 
+     - `Release 1.5`_
+   * - 54
+     - 452d1d0
+     - ECO layout and checks of both grades with the register copy, sign-off slack and electrical checks passed
+     - +20.1 and +13.9 (sign-off +26.6 and +15.3)
+     - 0
+     - +7.1 and +7.2 (sign-off +4.5 and +6.0)
+     - 
+     - 0
+     - 9,561 and 9,751
+     - `Release 1.5`_
+   * - 55
+     - d1d154f
+     - make release, all four levels, SIGNOFF PASS at each; bases equal to runs 42 and 43, ECO databases to run 54
+     - +20.1 and +13.9 (sign-off +26.6 and +15.3)
+     - 0
+     - +7.1 and +7.2 (sign-off +4.5 and +6.0)
+     - 
+     - 0
+     - 9,561 and 9,751
+     - `Release 1.5`_
+
 .. _First placement: 01_first_placement.rst
 .. _Clock tree: 02_clock_tree.rst
 .. _Routing to sign-off timing: 03_routing.rst
@@ -578,3 +611,4 @@ RTL changes need a reason from a report, a review or a failing test.
 .. _Release 1.2: 12_release_1_2.rst
 .. _Release 1.3: 13_release_1_3.rst
 .. _Release 1.4: 14_reference_enable.rst
+.. _Release 1.5: 15_write_hold.rst

@@ -34,34 +34,34 @@ irkut_cms_1250,wire_length_um,720076
 irkut_cms_1250_ref_enable,bench_block_cycles,2048
 irkut_cms_1250_ref_enable,bench_block_cycles_after_mask_write,2056
 irkut_cms_1250_ref_enable,bench_load_wait_cycles,1
-irkut_cms_1250_ref_enable,cell_area_um2,9750.29
+irkut_cms_1250_ref_enable,cell_area_um2,9750.71
 irkut_cms_1250_ref_enable,core_area_um2,63539.3
 irkut_cms_1250_ref_enable,die_area_um2,64637.5
 irkut_cms_1250_ref_enable,excepted_endpoints,3250
 irkut_cms_1250_ref_enable,exceptions,8
-irkut_cms_1250_ref_enable,hold_slack_ns,0.005994
+irkut_cms_1250_ref_enable,hold_slack_ns,0.006027
 irkut_cms_1250_ref_enable,max_delays_ns,0.5
 irkut_cms_1250_ref_enable,multicycles,3
 irkut_cms_1250_ref_enable,period_ns,0.8
-irkut_cms_1250_ref_enable,power_mw,116.068
-irkut_cms_1250_ref_enable,setup_slack_ns,0.015855
-irkut_cms_1250_ref_enable,synth_cells,47438
-irkut_cms_1250_ref_enable,timed_endpoints,66246
-irkut_cms_1250_ref_enable,wire_length_um,726708
+irkut_cms_1250_ref_enable,power_mw,116.069
+irkut_cms_1250_ref_enable,setup_slack_ns,0.015347
+irkut_cms_1250_ref_enable,synth_cells,47249
+irkut_cms_1250_ref_enable,timed_endpoints,66250
+irkut_cms_1250_ref_enable,wire_length_um,726700
 irkut_cms_ref_enable,bench_block_cycles,2048
 irkut_cms_ref_enable,bench_block_cycles_after_mask_write,2056
 irkut_cms_ref_enable,bench_load_wait_cycles,1
-irkut_cms_ref_enable,cell_area_um2,9561.08
+irkut_cms_ref_enable,cell_area_um2,9561.33
 irkut_cms_ref_enable,core_area_um2,63539.3
 irkut_cms_ref_enable,die_area_um2,64637.5
 irkut_cms_ref_enable,excepted_endpoints,3250
 irkut_cms_ref_enable,exceptions,8
-irkut_cms_ref_enable,hold_slack_ns,0.00328
+irkut_cms_ref_enable,hold_slack_ns,0.004523
 irkut_cms_ref_enable,max_delays_ns,0.5
 irkut_cms_ref_enable,multicycles,3
 irkut_cms_ref_enable,period_ns,1
-irkut_cms_ref_enable,power_mw,91.6703
-irkut_cms_ref_enable,setup_slack_ns,0.026592
-irkut_cms_ref_enable,synth_cells,46216
-irkut_cms_ref_enable,timed_endpoints,66246
-irkut_cms_ref_enable,wire_length_um,723348
+irkut_cms_ref_enable,power_mw,91.6742
+irkut_cms_ref_enable,setup_slack_ns,0.026624
+irkut_cms_ref_enable,synth_cells,46069
+irkut_cms_ref_enable,timed_endpoints,66250
+irkut_cms_ref_enable,wire_length_um,723519
