@@ -193,3 +193,14 @@ Not checked
 * The write hold test bounds each block's start from the result edges, and
   that bound is loose by the pipeline's latency, about 20 cycles.
 * Three pipes were not built.
+* Release 1.4's and 1.3's limitations stand (release notes): the SRAM
+  models are typical only, DRC ran on 135 of 672 windows, and there is no
+  device-level LVS.
+
+.. image:: images/run55_layout.png
+   :width: 400
+   :alt: routed 1.0 GHz ECO layout of run 55
+
+.. image:: images/run55_1250_layout.png
+   :width: 400
+   :alt: routed 1.25 GHz ECO layout of run 55
